@@ -1,0 +1,252 @@
+Interface reference
+===================
+
+This reference gives what is seen at the ports and registers of
+``lane_aggregator``: every port, every register and field, and the outcome
+wherever two requests can meet on one address or resource. The block's
+function and pipeline are in the specification (doc/specification.rst).
+
+Ports
+-----
+
+All ports are single-bit scalars or packed vectors. Lane inputs, output rows
+and status are on ``core_clk``. The APB port is on ``apb_pclk``. Budgets count
+from the mean clock arrival at the registers. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
+
+==================  ===  =====  ===========  =========  =========================
+port                dir  width  clock        budget     function
+==================  ===  =====  ===========  =========  =========================
+``core_clk``        in   1                              core clock, 941 ps
+``core_rst_n``      in   1                              core reset, active low,
+                                                        asynchronous assertion
+``rx_lane0_data``   in   64     core_clk     400 ps in  lane 0 word, bit 0 first
+``rx_lane0_valid``  in   1      core_clk     400 ps in  lane 0 word valid
+``rx_lane1_data``   in   64     core_clk     400 ps in  lane 1 word
+``rx_lane1_valid``  in   1      core_clk     400 ps in  lane 1 word valid
+``rx_lane2_data``   in   64     core_clk     400 ps in  lane 2 word
+``rx_lane2_valid``  in   1      core_clk     400 ps in  lane 2 word valid
+``row_data``        out  396    core_clk     470 ps out three blocks, stream
+                                                        order from bit 0
+``row_valid``       out  1      core_clk     470 ps out a row is on ``row_data``
+``row_cw_start``    out  1      core_clk     470 ps out the row starts a codeword
+``row_lanes``       out  2      core_clk     470 ps out lane count N of the row
+``st_lane_lock``    out  3      core_clk     450 ps out lock per lane
+``st_aligned``      out  1      core_clk     450 ps out lanes aligned
+``apb_pclk``        in   1                              APB clock, 10 ns
+``apb_presetn``     in   1                              APB reset, active low,
+                                                        asynchronous assertion
+``apb_psel``        in   1      apb_pclk     4.0 ns in  APB4 select
+``apb_penable``     in   1      apb_pclk     4.0 ns in  APB4 enable
+``apb_pwrite``      in   1      apb_pclk     4.0 ns in  APB4 direction
+``apb_paddr``       in   12     apb_pclk     4.0 ns in  byte address
+``apb_pwdata``      in   32     apb_pclk     4.0 ns in  write data
+``apb_pstrb``       in   4      apb_pclk     4.0 ns in  write byte strobes
+``apb_pprot``       in   3      apb_pclk     4.0 ns in  protection, ignored
+``apb_prdata``      out  32     apb_pclk     4.0 ns out read data
+``apb_pready``      out  1      apb_pclk     4.0 ns out transfer completes
+``apb_pslverr``     out  1      apb_pclk     4.0 ns out transfer error
+``scan_en``         in   1      shift        4.0 ns in  scan shift enable
+``scan_mode``       in   1      static                  test mode
+``scan_in``         in   8      shift        4.0 ns in  chain inputs
+``scan_out``        out  8      shift        4.0 ns out chain outputs, low
+                                                        outside ``scan_mode``
+==================  ===  =====  ===========  =========  =========================
+
+Output rows
+~~~~~~~~~~~
+
+``row_valid`` is high for one cycle for each row. ``row_data``,
+``row_cw_start`` and ``row_lanes`` are valid with it and hold their values
+until the next row. All four are low after reset. There is no backpressure.
+``row_lanes`` is 3 or 2. ``row_data[132k+3:132k]`` is the header and
+``row_data[132k+131:132k+4]`` the descrambled payload of the row's block k.
+
+Status
+~~~~~~
+
+``st_lane_lock[l]`` is the lock state of lane l, low for an inactive lane.
+``st_aligned`` is high from alignment until the next flush. Both are low during
+and after a core reset until lock and alignment are reached again.
+
+APB transfers
+~~~~~~~~~~~~~
+
+Transfers follow APB4. ``apb_pready`` is low in the access phase until the
+transfer completes, which takes about 5 ``apb_pclk`` cycles at a core clock of
+941 ps. Read data is valid only with ``apb_pready``, and is zero in a transfer
+that ends with ``apb_pslverr``. Addresses are byte addresses of 32-bit
+registers. An access to an address that is not in the map, or not a multiple
+of four, ends with ``apb_pslverr`` and has no effect. Writes to read-only
+registers are ignored without error. ``apb_pstrb`` selects the bytes written.
+``apb_pprot`` is ignored.
+
+Registers
+---------
+
+=======  ===================  ====  =============================================
+offset   name                 kind  function
+=======  ===================  ====  =============================================
+0x000    ``CTRL``             rw    enable, lane mode, realign request
+0x004    ``LOCK_CFG``         rw    lock thresholds
+0x008    ``MARKER_CFG``       rw    marker period
+0x00C    ``INJECT``           rw    parity error injection
+0x010    ``STATUS``           ro    lock and alignment
+0x014    ``SKEW``             ro    skew per lane at alignment
+0x020    ``REALIGN_COUNT``    rc    realignments
+0x100    ``BAD_HEADER_0``     rc    lane 0 bad headers while locked
+0x104    ``LOCK_LOSS_0``      rc    lane 0 lock losses
+0x108    ``MARKER_FAULT_0``   rc    lane 0 marker faults and lost markers
+0x10C    ``OVERFLOW_0``       rc    lane 0 FIFO overflows
+0x110    ``PARITY_ERROR_0``   rc    lane 0 parity errors at the crossbar
+0x120    lane 1 counters      rc    as lane 0, at 0x120 to 0x130
+0x140    lane 2 counters      rc    as lane 0, at 0x140 to 0x150
+=======  ===================  ====  =============================================
+
+Kind rc: read-only counter, cleared by any write with at least one strobe
+set. Unlisted bits read as zero and ignore writes.
+
+``CTRL`` (0x000)
+
+=====  ===============  =====  ==============================================
+bits   field            reset  function
+=====  ===============  =====  ==============================================
+0      ``ENABLE``       1      release rows; clear to hold them in the FIFOs
+1      ``THREE_LANES``  1      1: lanes 0 to 2 active; 0: lanes 0 and 1
+8      ``REALIGN``      0      write 1 to realign; reads 0
+=====  ===============  =====  ==============================================
+
+A write that changes ``THREE_LANES`` realigns, and lane 2 restarts lock
+hunting when it becomes active. A write of 1 to ``REALIGN`` realigns. A write
+that changes neither has no other effect on alignment.
+
+``LOCK_CFG`` (0x004)
+
+=====  ==========  =====  ====================================================
+bits   field       reset  function
+=====  ==========  =====  ====================================================
+6:0    ``GOOD``    64     good headers in a row that declare lock (0: 128)
+13:8   ``BAD``     16     bad headers within a window that drop lock (0: 64)
+22:16  ``WINDOW``  64     headers in a window while locked (0: 128)
+=====  ==========  =====  ====================================================
+
+``MARKER_CFG`` (0x008)
+
+=====  ==========  =====  ====================================================
+bits   field       reset  function
+=====  ==========  =====  ====================================================
+7:0    ``PERIOD``  39     ``MARKER_PERIOD`` is 6 x (``PERIOD`` + 1) data rows
+=====  ==========  =====  ====================================================
+
+A new period applies to the lanes' marker checks from the next alignment.
+Write it with the lanes' transmitter changed to the same period, then request
+a realignment.
+
+``INJECT`` (0x00C)
+
+=====  ==========  =====  ====================================================
+bits   field       reset  function
+=====  ==========  =====  ====================================================
+1:0    ``LANE``    0      lane whose next written block is corrupted
+8      ``ARM``     0      write 1 to arm; cleared when the block is written
+=====  ==========  =====  ====================================================
+
+When armed, the next block written to the FIFO of lane ``LANE`` has parity
+bit 0 (the bit of payload byte 0) inverted and its injected flag set. ``ARM``
+reads 1 until that write. A write of 0 to ``ARM`` disarms. ``LANE`` of 3 arms
+nothing.
+
+``STATUS`` (0x010), read-only
+
+=====  ===============  ======================================================
+bits   field            function
+=====  ===============  ======================================================
+2:0    ``LOCK``         lock per lane, as ``st_lane_lock``
+4      ``ALIGNED``      as ``st_aligned``
+=====  ===============  ======================================================
+
+``SKEW`` (0x014), read-only
+
+=====  ==========  ===========================================================
+bits   field       function
+=====  ==========  ===========================================================
+9:0    ``LANE0``   blocks that lane 0 held beyond the least-held active lane
+19:10  ``LANE1``   the same for lane 1
+29:20  ``LANE2``   the same for lane 2 (0 in two-lane mode)
+=====  ==========  ===========================================================
+
+The fields are loaded at each alignment and are zero after reset.
+
+Counters
+~~~~~~~~
+
+Every counter is 16 bits wide, in bits 15:0, and saturates at 0xFFFF. A lane's
+counters count only while the lane is active. ``BAD_HEADER`` counts bad
+headers on a locked lane, including the one that drops lock. ``LOCK_LOSS``
+counts each drop from locked to hunting. ``MARKER_FAULT`` counts wrong-lane
+markers at the write side and lost or misplaced markers and wrong sequence
+numbers at the controller. ``OVERFLOW`` counts dropped blocks. ``PARITY_ERROR``
+counts taken blocks whose byte parity fails. ``REALIGN_COUNT`` counts flushes,
+including the one after reset.
+
+Colliding requests
+------------------
+
+==========================================  ===================================
+requests                                    outcome
+==========================================  ===================================
+An APB transfer and a core reset            The transfer takes effect in the
+                                            core cycle in which the core raises
+                                            its acknowledge. If the
+                                            synchronized core-reset flag is
+                                            seen before the synchronized
+                                            acknowledge, the transfer ends with
+                                            ``apb_pslverr`` and read data 0; a
+                                            write then has no effect, or its
+                                            effect is undone by the reset. If
+                                            the acknowledge is seen first, the
+                                            transfer ends normally and the
+                                            reset then returns every register
+                                            to its reset value. Either way the
+                                            registers hold their reset values
+                                            after the core reset, and the next
+                                            transfer completes normally.
+A transfer that starts during a core reset  Ends in its first access cycle
+                                            with ``apb_pslverr``, no effect.
+A transfer in the first cycle after a       Completes normally, once the
+core reset ends                             core-reset flag has cleared (about
+                                            3 ``apb_pclk`` cycles later).
+An APB transfer and an APB reset            The transfer is abandoned without
+                                            completion. A write takes effect if
+                                            the core had already seen its
+                                            request, and otherwise has none.
+                                            The order is free. No other
+                                            register changes.
+A transfer in the first cycle after an      Waits until the acknowledge of any
+APB reset ends                              abandoned transfer is low, then
+                                            completes normally.
+A realign request and a marker fault in     One flush. ``REALIGN_COUNT`` counts
+the same cycle                              one, ``MARKER_FAULT`` counts the
+                                            fault.
+Several realignment causes in one cycle     One flush, one count of
+or in successive cycles                     ``REALIGN_COUNT`` for each cycle in
+                                            which the flush is raised. A cause
+                                            that arrives in the flush cycle
+                                            raises another flush.
+A write and a read of one bank in one       The read goes first. The write
+cycle                                       waits one cycle in the holding
+                                            register and is committed then.
+A counter increment and its read in one     The read returns the value before
+core cycle                                  the increment.
+A counter increment and its clear in one    The clear wins over the old value
+core cycle                                  and the event counts: the counter
+                                            reads 1.
+A change of lane mode in mid-traffic        Realigns. Rows already released are
+                                            delivered, the partial row in the
+                                            packer is dropped, and rows of the
+                                            new mode follow the next alignment.
+A change of ``LOCK_CFG`` in mid-traffic     Applies from the next header. Runs
+                                            and window counts already reached
+                                            are kept.
+A write to ``INJECT`` while armed           The new value replaces the old.
+==========================================  ===================================

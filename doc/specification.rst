@@ -1,0 +1,450 @@
+Lane aggregator specification
+=============================
+
+The lane aggregator is the receive side of one USB4 v2 port. It takes 64-bit
+words from three PHY lanes, recovers 128b/132b blocks on each lane, removes the
+skew between the lanes, undoes the block rotation of the striping and delivers
+rows of three blocks (396 bits) to the RS-FEC decoder. The router holds two
+copies, both from one GDS. The block is built in the ASAP7 kit, with the core
+clock at 1.0625 GHz (941 ps) at the SS corner, 0.63 V and 100 C.
+
+Ports, registers and the outcome of colliding requests are given in the
+interface reference (doc/interface.rst). The memory map, the floorplan and the
+integration notes are in their own documents in doc/.
+
+Data flow
+---------
+
+Each lane delivers at most one 64-bit word a cycle. At the line rate of
+40 Gbps of payload a lane carries 41.25 Gbps with headers, so
+``rx_laneN_valid`` is high on about 61% of cycles and a block completes every
+3.4 cycles. At the PHY's peak of one word every cycle a block completes every
+2.06 cycles, so two blocks of one lane are never written to its FIFO in
+consecutive cycles.
+
+========================  ======  ==============================================
+unit                      copies  function
+========================  ======  ==============================================
+``lane_front_end``        3       input register, de-gearbox from 64 to 132
+                                  bits, header check, lock and slip,
+                                  descrambler
+``deskew_fifo``           3       marker detect, sideband and byte parity,
+                                  512-entry FIFO in two banks, read prefetch
+``alignment_controller``  1       marker search, alignment, row release,
+                                  marker checks, realignment
+``rotation_crossbar``     1       head queues, un-rotation and packing of
+                                  blocks into 396-bit rows, output register
+``register_slice``        1       APB4 slave on ``apb_pclk`` and its handshake
+                                  into ``core_clk``
+``control_registers``     1       configuration, status and saturating error
+                                  counters on ``core_clk``
+========================  ======  ==============================================
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers
+``sram_256x64``, ``sram_256x32``, ``clock_gate``, ``synchronizer`` and
+``reset_synchronizer``. The design is implemented flat, as one sign-off level
+named ``lane_aggregator``.
+
+Block format
+------------
+
+A block is 132 bits: a 4-bit header followed by 128 payload bits. Bit 0 of a
+lane's word (``rx_laneN_data[0]``) is the earliest in time, and the bits of
+successive words follow on. Within a block, bit k is the k-th bit in time.
+Bits 3:0 are the header h[3:0] and bits 131:4 the payload, payload bit j being
+block bit 4 + j.
+
+=========  ============  =====================================================
+header     h[3:0]        meaning
+=========  ============  =====================================================
+data       ``4'b0011``   payload is data (h[0] and h[1] are 1, first in time)
+control    ``4'b1100``   payload is a control block, such as a marker
+=========  ============  =====================================================
+
+The two codes are at Hamming distance four. Every other code is a bad header.
+The 132-bit blocks in the output rows and in the FIFO keep this layout: header
+in bits 3:0, descrambled payload in bits 131:4.
+
+De-gearbox
+----------
+
+The front end registers each valid word in its input register. The next
+cycle the word enters a 256-bit window that holds the last four words (the
+newest in bits 255:192), and a count ``avail`` of unconsumed bits in the
+window grows by 64. Whenever ``avail`` is 132 or more, the block that starts
+at window bit 256 - ``avail`` is complete: it is taken from the window in that
+cycle and ``avail`` falls by 132. ``avail`` never exceeds 195, so a block never
+starts below window bit 61. At most one block completes a cycle.
+
+Lock and slip
+-------------
+
+The scheme is that of the Interlaken lane decoder of the OpenCores
+core1990_interlaken project (receiver ``Decoder`` entity, processes
+``state_decoder`` and ``output``): hunt for the block boundary by slipping one
+bit at a time, declare lock after a run of good headers, and drop lock after
+too many bad headers within a window of headers. The thresholds are register
+fields (``LOCK_CFG``) with reset values of 64 good headers in a row, and 16 bad
+headers within 64.
+
+Each lane is in one of two states, hunting or locked. Every completed block's
+header is checked in the cycle in which the block completes.
+
+- Hunting: a good header adds one to the run of good headers. When the run
+  reaches ``LOCK_CFG.GOOD`` the lane is locked. A bad header clears the run and
+  slips the boundary by one bit: ``avail`` falls by one more, so the next block
+  starts one bit later in the stream.
+- Locked: headers are counted in windows of ``LOCK_CFG.WINDOW``. When the
+  number of bad headers within the current window reaches ``LOCK_CFG.BAD`` the
+  lane drops to hunting and its run is cleared. At the end of each window both
+  window counts restart. A bad header on a locked lane does not slip.
+
+A field value of zero acts as the field's largest count plus one (128 for
+GOOD and WINDOW, 64 for BAD), because each comparison is against the field
+minus one in the counter's own width. A change of ``LOCK_CFG`` applies from
+the next header. After lock is dropped the next bad header slips.
+
+The slip loop closes in one cycle. The four header bits are selected from the
+window by their own 4-bit multiplexer in parallel with the 132-bit block
+shifter, so the loop from ``avail`` through the header check, the terminal
+count decisions, the slip choice and the new value of ``avail`` never passes
+through the wide shifter. The terminal counts compare against registered
+thresholds.
+
+A block is passed on to the FIFO only if its lane is active and is locked
+once the block's own header has been counted. The block whose header completes
+the run is therefore the first one written, and the block whose header drops
+lock is not written. A bad header that is written is flagged in the sideband.
+A lane that becomes active (lane 2, on a change from two to three lanes)
+restarts from an empty window, hunting, with its counts and descrambler
+history cleared.
+
+Descrambler
+-----------
+
+The payload is scrambled by a self-synchronizing scrambler with the
+polynomial 1 + x^39 + x^58. The descrambler's output bit is d[i] = s[i] ^
+s[i-39] ^ s[i-58], where s is the stream of received payload bits on the lane,
+in time order, continuous across blocks and including markers. Headers are not
+scrambled and are not part of s. The descrambler runs on every block, while
+hunting too, so its 58-bit history is valid when lock is declared. Its history
+is zero after reset and after a restart.
+
+Markers and striping
+--------------------
+
+Every active lane carries a marker block at the same row every
+``MARKER_PERIOD`` data rows, where ``MARKER_PERIOD`` is 6 x
+(``MARKER_CFG.PERIOD`` + 1) rows. A marker is a control block whose descrambled
+payload holds:
+
+==============  ===============================================================
+payload bits    content
+==============  ===============================================================
+63:0            the marker pattern ``64'hA6C3_5E91_0F7B_24D8``
+71:64           the lane number (0, 1 or 2)
+79:72           the sequence number, one more (modulo 256) at each marker row
+127:80          zero, ignored on receipt
+==============  ===============================================================
+
+A block is a marker when its header is control and payload bits 63:0 equal the
+pattern. A marker never occupies a FIFO entry. The FIFO's write side consumes
+it and sets the marker-follows flag and the sequence number in the sideband of
+the lane's next written block. A marker whose lane number is not the lane's own
+counts a marker fault and is consumed without setting the flag.
+
+Between marker rows the data rows r = 0, 1, ... ``MARKER_PERIOD`` - 1 carry
+stream blocks s = N r + j on lane (j + r) mod N, for N active lanes (2 or 3)
+and j = 0 to N - 1. Stream blocks are counted from zero after each marker row.
+An FEC codeword is six consecutive stream blocks starting at a multiple of six.
+The lane that holds a codeword's first block therefore rotates from row to
+row. Because ``MARKER_PERIOD`` is a multiple of six, a period holds a whole
+number of codewords and of output rows in both lane modes.
+
+FIFO and banks
+--------------
+
+Each lane's FIFO holds 512 blocks. Entry e (0 to 511) lives in bank e[0] at
+address e[8:1]. An entry is 160 bits:
+
+==========  ===================================================================
+bits        content
+==========  ===================================================================
+127:0       payload
+131:128     header
+147:132     byte parity: bit 132 + i is the even parity of payload byte i
+            (payload bits 8i + 7 to 8i), so the byte and its bit together
+            hold an even number of ones
+148         marker-follows: a marker of this lane was consumed just before
+            this block
+156:149     the sequence number of that marker (zero without the flag)
+157         bad header: the block was written with a bad header
+158         wrong-lane marker: a marker with another lane's number was
+            consumed just before this block
+159         injected: the stored parity was inverted by error injection
+==========  ===================================================================
+
+Bits 159:128 are the sideband. Each bank is one 256 x 160 store, split over
+three macros (payload bits 63:0, payload bits 127:64, sideband).
+
+The write side registers each block that the front end passes on, with its
+sideband, in a write register. A marker is consumed there and is not written.
+The write register offers its entry to bank wp[0], where wp is the write
+pointer. Reads have priority over writes: a write that meets a read of the same
+bank stays in the write register, which is the lane's holding register, for
+one more cycle. The next cycle the read, if any, is of the other bank, and the
+lane's next block is at least two cycles away, so one holding register per lane
+is enough. A write is committed in the cycle in which it is loaded into the
+macros' input registers. Only committed entries can be read, so a read never
+targets a held entry.
+
+A block that arrives while the FIFO holds 512 entries, counting the one in the
+holding register, is dropped. It counts an overflow and requests realignment.
+
+Read path
+---------
+
+The read side prefetches into the lane's head queue, eight entries deep, at
+the crossbar. A read is decided whenever committed entries remain unread and
+the head queue has a free slot, counting reads still in flight. The queue's
+free-slot count returns to the read side one cycle after a pop, and eight
+entries cover the loop of decision, read latency and return, so each lane
+sustains one block a cycle.
+
+A read decided from the state of cycle c - 1 is in the decision register in
+cycle c and then passes, one stage a cycle, through the macro input register
+(c + 1), the SRAM read (data out of the macro in c + 2), the capture register
+beside the macros, which also selects the bank (c + 3), and the head queue
+(entry valid in c + 4). So a read reaches the crossbar's input queue 4 cycles
+after its decision register. The bench asserts this on every read. The capture
+register loads only in the cycle after a read, because the macro model drives
+its read port to X on every cycle with ``ce_in`` low. Rebanking splits each
+128-bit payload over two macros at the same address, so no bank-select stage
+is added and the latency equals the frozen plan's (memory map document).
+
+The controller sees each lane's head block, its marker-follows flag and its
+sequence number in the head queue's first entry, with no read latency.
+
+Alignment
+---------
+
+After reset, a change of lane mode, a realign request (``CTRL.REALIGN``), a
+lock loss, an overflow or a marker fault on an active lane, the controller
+realigns. It raises a one-cycle flush, which empties every lane's FIFO, write
+register, in-flight reads and head queue, clears any pending marker-follows
+flag, and clears the crossbar's packer carry and take position, dropping any
+partial row. Blocks that arrive from the front ends in the flush cycle are
+dropped. Front ends keep their lock.
+
+The controller then searches. In each cycle, on each active lane whose head
+queue is not empty:
+
+1. a head without the marker-follows flag is discarded;
+2. once every active lane has a flagged head, the newest sequence number among
+   them is found (a is newer than b when (a - b) modulo 256 lies in 1 to 127),
+   and each flagged head with an older number is discarded;
+3. when every active lane has a flagged head and all their numbers are equal,
+   the lanes are aligned from the next cycle on.
+
+An event raises the flush in the cycle after the controller sees it. A lock
+loss is seen in the cycle after the header check that drops lock, an overflow
+and a wrong-lane marker in the cycle after the write register refuses or
+consumes the block, a register write or a lane-mode change in the cycle after
+the core performs the access, and the controller's own marker checks in the
+cycle in which it makes them. The flush cycle's own blocks are dropped, and the
+search starts in the next cycle.
+
+Since every flagged head was written after the flush, skew can never pair
+markers of different rows. At alignment each lane's skew is recorded: the
+blocks that the lane holds (FIFO, write register, reads in flight and head
+queue) minus the least held by an active lane.
+
+While aligned and ``CTRL.ENABLE`` is set, the controller releases blocks.
+Each cycle it takes the next ``CROSSBAR_BLOCKS`` stream blocks, or fewer
+(a whole lane-row of N blocks when N is 2, or when N is 3 and
+``CROSSBAR_BLOCKS`` is 3), if every lane that holds one of them has a head
+block. Otherwise it takes nothing that cycle. No lane gives two blocks in one
+take.
+
+Each lane counts the blocks taken from it since its last marker-follows
+block, that block included. When its count has reached ``MARKER_PERIOD``, its
+next block must carry the marker-follows flag with the sequence number one
+more than the last. A missing flag is a lost marker, and a flag anywhere else,
+or a wrong sequence number, is a marker fault. Either counts in the lane's
+``MARKER_FAULT`` counter and realigns. The check is made on the heads before a
+take, and a take that would include such a head is not made.
+
+While ``CTRL.ENABLE`` is clear the controller searches and aligns as usual but
+releases nothing, so the FIFOs fill, and an overflow realigns as above. When it
+is set again, the backlog drains at min(``CROSSBAR_BLOCKS``, N) blocks a cycle.
+
+Crossbar and packer
+-------------------
+
+The crossbar takes the blocks of a take from the heads, in stream order, into
+its take register. A packer with a carry of up to two blocks assembles output
+rows of three blocks in stream order: stream block 3k in ``row_data[131:0]``,
+3k + 1 in bits 263:132 and 3k + 2 in bits 395:264. ``row_cw_start`` marks a
+row whose first stream block is a multiple of six, and ``row_lanes`` gives N.
+
+========================  =====  ========================  ====================
+lanes N                   width  take                      packer
+========================  =====  ========================  ====================
+3                         3      a whole lane-row          no carry
+3                         2      two consecutive blocks    carry of 0, 2 or 1
+2                         2 or 3 a whole lane-row of 2     carry of 0, 2 or 1
+========================  =====  ========================  ====================
+
+Byte parity of every taken block is checked at the take register, and an
+error counts in the lane's ``PARITY_ERROR`` counter. The block is delivered
+unchanged.
+
+Timing of a row
+---------------
+
+The table gives the cycle in which each step of a block happens, counted from
+the cycle t in which the word that completes the block is in the lane's input
+register, for a block on a locked lane with no write contention and an empty
+head queue. The reference model repeats these rules.
+
+===========================================  ==================================
+step                                         cycle
+===========================================  ==================================
+word in input register                       t
+word in window, block complete, header       t + 1
+checked, lock state updated
+block register (raw)                         t + 2
+descrambled block out of the front end       t + 3
+write register (marker consumed here)        t + 4
+macro input register, write committed        t + 5 (later under a read of the
+                                             same bank)
+read decision register                       t + 6 at the earliest
+macro input register (read)                  decision + 1
+SRAM read data                               decision + 2
+capture register                             decision + 3
+head queue entry valid                       decision + 4
+take (controller decision)                   the first cycle in which every
+                                             block of the take is at a head
+take register                                take + 1
+packer output register (row on the pins)     take + 2
+===========================================  ==================================
+
+The latency of a marker row to its first data row is counted from the cycle in
+which the input register holds the word that completes the marker on the last
+of the active lanes, to the cycle in which ``row_valid`` is high with stream
+block 0 of the following period in ``row_data[131:0]``.
+
+Register slice and clock crossing
+---------------------------------
+
+The APB4 slave runs on ``apb_pclk``. It holds no configuration. Each access is
+carried to ``core_clk`` by a four-phase handshake: the slice registers the
+address, write data, strobes and direction, then raises a request; the core
+synchronizes it in two stages, performs the access on the request's rising
+edge, holds the read data and error in a holding register and raises the
+acknowledge; the slice synchronizes the acknowledge in two stages, completes
+the transfer with ``apb_pready`` and drops the request; the core drops the
+acknowledge. The slice starts no new request until it sees the acknowledge
+low. Address, data and strobes stay stable while the request is high.
+
+The core acts only on a request edge that it sees after its own reset ends:
+its edge detector leaves reset as if the request were high. The read-data
+holding register is outside the core reset, so its value stays stable while
+the acknowledge returns. The core reset reaches ``apb_pclk`` through a flag, a
+reset synchronizer on ``apb_pclk`` whose input is the core's synchronized
+reset. The flag is set asynchronously, however short the core reset, and
+clears two ``apb_pclk`` edges after the core's reset ends. A transfer during
+which the slice sees the flag set ends with ``apb_pslverr``.
+
+Resets
+------
+
+Each domain has its own reset synchronizer, asserted asynchronously and
+released synchronously after two clock edges, and bypassed by ``scan_mode``.
+Every other flip-flop is reset synchronously from it, because no ASAP7 scan
+flip-flop has an asynchronous reset. The ``clock_gate`` wrapper forces its
+enable on while its domain's reset is asserted, so every gated register sees
+the reset.
+
+Core reset alone (``core_rst_n`` low):
+
+- the lanes' valid inputs are ignored, ``row_valid``, ``st_lane_lock`` and
+  ``st_aligned`` are low, and all core registers return to their reset values;
+- an APB transfer that overlaps it completes with ``apb_pslverr`` and has no
+  effect (the interface reference gives the exact rule), and a transfer that
+  starts while it is asserted completes in its first access cycle with
+  ``apb_pslverr``;
+- after it ends, every lane hunts for lock and the controller realigns.
+
+APB reset alone (``apb_presetn`` low):
+
+- no APB transfer completes and ``apb_pready`` is low;
+- the core keeps running on its configuration, which the APB reset does not
+  change, and its counters keep counting;
+- a transfer in progress is abandoned. If the core had already seen its
+  request, a write takes effect (and a counter clear clears); otherwise it has
+  none. The first transfer after the reset waits until the handshake has
+  returned to zero, and then completes normally.
+
+Test modes
+----------
+
+``scan_mode`` high bypasses the reset synchronizers and forces the scan
+outputs to follow the chains. Outside ``scan_mode`` every ``scan_out`` bit is
+low. ``scan_en`` is the shift enable of every scan flip-flop and the test
+enable of every clock gate. Every register is scanned except the two reset
+synchronizers and the core-reset flag, which have asynchronous set or reset.
+Eight chains are stitched by location after the first global placement. The
+register slice has chain 7 to itself, and the core chains 0 to 6. No chain
+mixes the two clock domains. ASAP7's scan flip-flop has only QN, so the chains
+invert at every stage.
+
+=========  ========  ========================================================
+mode       clocks    constraints
+=========  ========  ========================================================
+``func``   both      ``scan_en``, ``scan_mode`` and ``scan_in`` held at 0 by
+                     case analysis
+``shift``  10 ns     ``scan_mode`` held at 1, ``scan_en`` and ``scan_in``
+                     timed with 4.0 ns input delay, ``scan_out`` with 4.0 ns
+                     output delay
+=========  ========  ========================================================
+
+Clock gating
+------------
+
+Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, with their
+test enable on ``scan_en``. Gating covers an idle lane (lane 2 in two-lane
+mode), the FIFO data registers, the head queues, the crossbar's take and output
+registers, and the counters. The SRAM clocks are never gated (``ce_in`` is the
+access enable), so the macros' Liberty power holds.
+
+Sizes and margins
+-----------------
+
+Throughput. Three lanes at 40 Gbps of payload give 120 Gbps, one row every
+3.4 cycles. The crossbar takes ``CROSSBAR_BLOCKS`` blocks a cycle, and marker
+rows cost it no cycle, so the drain rate after a hold is 3 x 128 bits x
+1.0625 GHz = 408 Gbps at width 3 and 272 Gbps at width 2, over twice the line
+rate at either width. With two lanes a lane-row of two blocks is taken a
+cycle (272 Gbps).
+
+Head queue. A read holds a slot from its decision (c) to one cycle after its
+pop. With the pop in c + 4 at the earliest and the slot back at the read side
+in c + 5, decided from in c + 6, a lane needs six slots for one block a cycle.
+Eight are provided.
+
+Port budgets. At 941 ps, with 28 ps of setup uncertainty, 5% late and early
+derates and a setup time of about 20 ps, an input has about 445 ps from its pin
+to its register after the 400 ps outside it, and an output about 420 ps from
+its clock to its pin after the 470 ps outside it. Every ``rx_`` and ``row_``
+bit is therefore registered beside its pin.
+
+SRAM paths. The macros' clock-to-output is 218 ps in their typical-only
+Liberty, 240 ps with the 10% derate, and their setup and hold are 50 ps. The
+macro clock pins are clocked ahead of the registers that drive them by at least
+40 ps at the fast corner, so the 50 ps of hold is met by skew rather than by
+buffers, leaving the address path about 780 ps.
+
+Outline. The core is sized at the first synthesis from 56% utilization,
+macros included, at 1.3 high to 1 wide. The floorplan document gives the
+figures.
