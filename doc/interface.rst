@@ -20,36 +20,36 @@ port                dir  width  clock        budget     function
 ``core_clk``        in   1                              core clock, 941 ps
 ``core_rst_n``      in   1                              core reset, active low,
                                                         asynchronous assertion
-``rx_lane0_data``   in   64     core_clk     400 ps in  lane 0 word, bit 0 first
-``rx_lane0_valid``  in   1      core_clk     400 ps in  lane 0 word valid
-``rx_lane1_data``   in   64     core_clk     400 ps in  lane 1 word
-``rx_lane1_valid``  in   1      core_clk     400 ps in  lane 1 word valid
-``rx_lane2_data``   in   64     core_clk     400 ps in  lane 2 word
-``rx_lane2_valid``  in   1      core_clk     400 ps in  lane 2 word valid
-``row_data``        out  396    core_clk     470 ps out three blocks, stream
+``rx_lane0_data``   in   64     core_clk     400 ps     lane 0 word, bit 0 first
+``rx_lane0_valid``  in   1      core_clk     400 ps     lane 0 word valid
+``rx_lane1_data``   in   64     core_clk     400 ps     lane 1 word
+``rx_lane1_valid``  in   1      core_clk     400 ps     lane 1 word valid
+``rx_lane2_data``   in   64     core_clk     400 ps     lane 2 word
+``rx_lane2_valid``  in   1      core_clk     400 ps     lane 2 word valid
+``row_data``        out  396    core_clk     470 ps     three blocks, stream
                                                         order from bit 0
-``row_valid``       out  1      core_clk     470 ps out a row is on ``row_data``
-``row_cw_start``    out  1      core_clk     470 ps out the row starts a codeword
-``row_lanes``       out  2      core_clk     470 ps out lane count N of the row
-``st_lane_lock``    out  3      core_clk     450 ps out lock per lane
-``st_aligned``      out  1      core_clk     450 ps out lanes aligned
+``row_valid``       out  1      core_clk     470 ps     a row is on ``row_data``
+``row_cw_start``    out  1      core_clk     470 ps     the row starts a codeword
+``row_lanes``       out  2      core_clk     470 ps     lane count N of the row
+``st_lane_lock``    out  3      core_clk     450 ps     lock per lane
+``st_aligned``      out  1      core_clk     450 ps     lanes aligned
 ``apb_pclk``        in   1                              APB clock, 10 ns
 ``apb_presetn``     in   1                              APB reset, active low,
                                                         asynchronous assertion
-``apb_psel``        in   1      apb_pclk     4.0 ns in  APB4 select
-``apb_penable``     in   1      apb_pclk     4.0 ns in  APB4 enable
-``apb_pwrite``      in   1      apb_pclk     4.0 ns in  APB4 direction
-``apb_paddr``       in   12     apb_pclk     4.0 ns in  byte address
-``apb_pwdata``      in   32     apb_pclk     4.0 ns in  write data
-``apb_pstrb``       in   4      apb_pclk     4.0 ns in  write byte strobes
-``apb_pprot``       in   3      apb_pclk     4.0 ns in  protection, ignored
-``apb_prdata``      out  32     apb_pclk     4.0 ns out read data
-``apb_pready``      out  1      apb_pclk     4.0 ns out transfer completes
-``apb_pslverr``     out  1      apb_pclk     4.0 ns out transfer error
-``scan_en``         in   1      shift        4.0 ns in  scan shift enable
+``apb_psel``        in   1      apb_pclk     4.0 ns     APB4 select
+``apb_penable``     in   1      apb_pclk     4.0 ns     APB4 enable
+``apb_pwrite``      in   1      apb_pclk     4.0 ns     APB4 direction
+``apb_paddr``       in   12     apb_pclk     4.0 ns     byte address
+``apb_pwdata``      in   32     apb_pclk     4.0 ns     write data
+``apb_pstrb``       in   4      apb_pclk     4.0 ns     write byte strobes
+``apb_pprot``       in   3      apb_pclk     4.0 ns     protection, ignored
+``apb_prdata``      out  32     apb_pclk     4.0 ns     read data
+``apb_pready``      out  1      apb_pclk     4.0 ns     transfer completes
+``apb_pslverr``     out  1      apb_pclk     4.0 ns     transfer error
+``scan_en``         in   1      shift        4.0 ns     scan shift enable
 ``scan_mode``       in   1      static                  test mode
-``scan_in``         in   8      shift        4.0 ns in  chain inputs
-``scan_out``        out  8      shift        4.0 ns out chain outputs, low
+``scan_in``         in   8      shift        4.0 ns     chain inputs
+``scan_out``        out  8      shift        4.0 ns     chain outputs, low
                                                         outside ``scan_mode``
 ==================  ===  =====  ===========  =========  =========================
 
@@ -213,9 +213,14 @@ An APB transfer and a core reset            The transfer takes effect in the
                                             transfer completes normally.
 A transfer that starts during a core reset  Ends in its first access cycle
                                             with ``apb_pslverr``, no effect.
-A transfer in the first cycle after a       Completes normally, once the
-core reset ends                             core-reset flag has cleared (about
-                                            3 ``apb_pclk`` cycles later).
+A transfer in the first cycle after a       Ends with ``apb_pslverr`` and no
+core reset ends                             effect while the core-reset flag is
+                                            still set, which it is for two
+                                            ``core_clk`` and up to three
+                                            ``apb_pclk`` edges after
+                                            ``core_rst_n`` rises. The first
+                                            transfer that starts after the flag
+                                            clears completes normally.
 An APB transfer and an APB reset            The transfer is abandoned without
                                             completion. A write takes effect if
                                             the core had already seen its

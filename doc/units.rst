@@ -73,6 +73,27 @@ The controller decides; the crossbar holds the head queues, the take
 register, the packer and the output register. Their signals to each other are
 their own. Towards the rest of the design:
 
+Between the two:
+
+=========================  =====  =============  ==============================
+signal                     width  driven by      function
+=========================  =====  =============  ==============================
+``head_valid``             3      crossbar       the lane's head queue holds an
+                                                 entry
+``head_marker``            3      crossbar       head entry bit 148
+                                                 (marker-follows)
+``head_sequence``          24     crossbar       head entry bits 156:149, 8 bits
+                                                 a lane
+``take_lanes``             3      crossbar       lanes that hold the blocks of
+                                                 the next take
+``plan_three_lanes``       1      crossbar       lane mode of the take plan,
+                                                 captured at each flush
+``take``                   1      controller     make the planned take this
+                                                 cycle
+``head_pop``               3      controller     pop per lane: a discard while
+                                                 searching, or a take
+=========================  =====  =============  ==============================
+
 alignment_controller
 
 =========================  ===  =====  ========================================

@@ -103,6 +103,13 @@ module lane_aggregator #(
   logic [2:0]   fill_valid;
   logic [479:0] fill_data;
   logic [2:0]   queue_pop;
+  logic [2:0]   head_valid;
+  logic [2:0]   head_marker;
+  logic [23:0]  head_sequence;
+  logic [2:0]   take_lanes;
+  logic         plan_three_lanes;
+  logic         take;
+  logic [2:0]   head_pop;
 
   assign rx_data[0] = rx_lane0_data;
   assign rx_data[1] = rx_lane1_data;
@@ -169,7 +176,14 @@ module lane_aggregator #(
     .aligned            (aligned),
     .skew               (skew),
     .read_marker_fault  (read_marker_fault),
-    .realign_event      (realign_event)
+    .realign_event      (realign_event),
+    .head_valid         (head_valid),
+    .head_marker        (head_marker),
+    .head_sequence      (head_sequence),
+    .take_lanes         (take_lanes),
+    .plan_three_lanes   (plan_three_lanes),
+    .take               (take),
+    .head_pop           (head_pop)
   );
 
   rotation_crossbar #(
@@ -187,7 +201,14 @@ module lane_aggregator #(
     .row_data           (row_data),
     .row_valid          (row_valid),
     .row_cw_start       (row_cw_start),
-    .row_lanes          (row_lanes)
+    .row_lanes          (row_lanes),
+    .head_valid         (head_valid),
+    .head_marker        (head_marker),
+    .head_sequence      (head_sequence),
+    .take_lanes         (take_lanes),
+    .plan_three_lanes   (plan_three_lanes),
+    .take               (take),
+    .head_pop           (head_pop)
   );
 
   // register access

@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed once, before design work, against the requirements and
+the plan alone. The reviewers worked concrete cases in ordinary operation, at
+limits, errors and mode changes, and against the budgets, and reported only
+faults that they could show. Every finding below is fixed in the
+specification. The last column names the bench run, assertion or layout run
+that covers it. No requirement was eased.
+
+====  =================================  ========  ==============================  ==================================
+id    failing case                       severity  fix                             covered by
+====  =================================  ========  ==============================  ==================================
+O1    Markers stored in the FIFO cost    serious   Markers are consumed at the     Bench run ``workload`` figure
+      one crossbar cycle a period at               write side and set a            ``drain_gbps``, trial runs at both
+      width 2 with three lanes, so P               marker-follows flag in the      widths, and the crossbar assertion
+      rows take 1.5P + 1 cycles and                next block's sideband, so       of one take per cycle while
+      the drain rate stays under 272               marker rows cost no cycle.      backlogged.
+      Gbps.
+O2    The drain rate was overstated      minor     The rate is                     Bench run ``workload`` (three
+      with two lanes, where a lane-row             min(``CROSSBAR_BLOCKS``, N) x   lanes) and ``two_lanes``.
+      of two blocks is taken a cycle.              136 Gbps, measured with three
+                                                   lanes.
+O3    With a deep head queue the         minor     The figure runs from the read   FIFO and crossbar assertions in
+      4-cycle read figure was                      decision register to the        every bench run.
+      ill-defined (about d + 9 to                  write into the crossbar's
+      the queue's first entry).                    input queue.
+O4    One lane-row counter flags valid   minor     Each lane counts its own        Bench run ``workload`` at width
+      markers at width 2, where lanes              blocks since its last marker.   3 and trial run at width 2, with
+      reach the period boundary in                                                 no marker fault counted.
+      different cycles.
+O5    Marker-to-row latency depends on   minor     The reference model takes       Latency comparison in every run.
+      the crossbar width.                          ``CROSSBAR_BLOCKS`` as a
+                                                   parameter. Only the memory
+                                                   plan is frozen in it.
+L1    Realignment kept stale or gapped   serious   Every realignment flushes       Bench runs ``overflow``,
+      FIFO contents (overflow with                 FIFOs, holding registers,       ``lock_loss`` and ``lane_modes``.
+      ENABLE clear, lock loss on the               reads in flight and head
+      leading lane, a 2 to 3 change                queues, aligns only on markers
+      with a stale lane 2 sequence).               written after the flush, and a
+                                                   newly active lane re-hunts.
+L2    A core reset did not reach         serious   The clock gate wrapper forces   Bench run ``core_reset`` (counters
+      registers behind a closed clock              its enable on during its        read back after a mid-traffic
+      gate.                                        domain's reset.                 reset) and gate-level simulation.
+L3    An APB access overlapping a short  serious   Core reset flag set             Bench runs ``core_reset`` and
+      core reset could take effect and             asynchronously on the APB       ``apb_reset`` (accesses in
+      be answered with an error.                   clock, edge detector that       mid-transfer and in the first
+                                                   leaves reset as if the request  cycle after each reset).
+                                                   were high, read-data holding
+                                                   register outside the core
+                                                   reset.
+L4    The packer carry survived          serious   Every realignment clears the    Bench run ``carry_phases``
+      realignment, shifting every later            packer carry and take           (realignment at each carry phase
+      row by two blocks in two-lane                position.                       in two-lane mode).
+      mode.
+L5    The test-mode constraints left     serious   ``func`` holds the scan inputs  CI placement run and the early
+      ports and endpoints                          at 0 by case analysis;          sign-off run in both modes.
+      unconstrained.
+                                                   ``shift`` holds ``scan_mode``
+                                                   at 1 and times ``scan_en`` and
+                                                   ``scan_in``.
+L6    Reset synchronizers cannot be      minor     They and the core-reset flag    The scan chain check and the
+      scanned in ASAP7.                            are the only non-scan           floorplan and scan check in CI.
+                                                   registers, listed in the
+                                                   specification.
+L7    A wrong-lane marker was accepted   minor     The marker's lane number is     Bench runs ``marker_faults``
+      at alignment with two PHY lanes              checked at the write side; a    (wrong-lane marker) and
+      crossed.                                     wrong one counts a marker       ``crossed_lanes``.
+                                                   fault and never aligns.
+B1    The drain goal at width 2 had no   serious   With O1, width 2 reaches 272    Trial run at width 2 and bench
+      margin while marker rows cost a              Gbps exactly. The goal stays    run ``workload``.
+      cycle.                                       at 272.
+B2    Read data cannot run east on M5    minor     Read data runs on M6, and M6    Global-route congestion map over
+      or M7 over the macros.                       straps over the macros take at  the macro rows.
+                                                   most a third of its tracks.
+B3    A 50 ps SRAM clock lead shrinks    minor     The lead is sized at the fast   Hold at FF on every macro input
+      to about 26 ps at FF, leaving no             corner, at least 40 ps.         in the first full layout pass.
+      hold slack on the macro inputs.
+B4    Sign-off adds ``macro_mw`` on top  minor     ``macro_mw`` adds 1.01 mW to    The IR-drop run of sign-off.
+      of the Liberty power, which would            each 64-bit macro only.
+      put 117 mW into the IR run.
+B5    The input budget was overstated.   minor     About 445 ps from pin to        Input paths at SS in the
+                                                   register, so every ``rx_`` bit  placement run.
+                                                   is registered beside its pin.
+====  =================================  ========  ==============================  ==================================
+
+The run names above are those of the testbench's plusargs. A row whose run is
+not yet in place is listed as open in the README.
