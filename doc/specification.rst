@@ -274,6 +274,26 @@ or a wrong sequence number, is a marker fault. Either counts in the lane's
 ``MARKER_FAULT`` counter and realigns. The check is made on the heads before a
 take, and a take that would include such a head is not made.
 
+The protocol models (doc/model_checking.rst) needed these rules, which the
+design follows:
+
+- At alignment each lane's count stands at ``MARKER_PERIOD`` and its last
+  sequence number at the aligned number minus one, so the first block taken
+  is checked like any later marker-follows block.
+- When two flagged heads differ by exactly 128, neither is newer. The newest
+  number is then found in lane order, a later lane replacing it only when it
+  is newer, and every head that differs from it is discarded.
+- A second marker that arrives while a marker-follows flag is pending
+  replaces the pending sequence number.
+- A flush sets every free-slot count back to eight, and a slot return that is
+  still pending from a pop in the flush cycle's previous cycle is dropped.
+
+Markers carry no check of their own. A marker whose sequence number is
+corrupted, or a data block that matches the marker pattern, can therefore
+pair blocks of different rows for up to one marker period, until the next
+marker check fails and realigns. The models show both cases, and the bench
+runs them so that the outcome is fixed.
+
 While ``CTRL.ENABLE`` is clear the controller searches and aligns as usual but
 releases nothing, so the FIFOs fill, and an overflow realigns as above. When it
 is set again, the backlog drains at min(``CROSSBAR_BLOCKS``, N) blocks a cycle.
@@ -287,13 +307,13 @@ rows of three blocks in stream order: stream block 3k in ``row_data[131:0]``,
 3k + 1 in bits 263:132 and 3k + 2 in bits 395:264. ``row_cw_start`` marks a
 row whose first stream block is a multiple of six, and ``row_lanes`` gives N.
 
-========================  =====  ========================  ====================
-lanes N                   width  take                      packer
-========================  =====  ========================  ====================
-3                         3      a whole lane-row          no carry
-3                         2      two consecutive blocks    carry of 0, 2 or 1
-2                         2 or 3 a whole lane-row of 2     carry of 0, 2 or 1
-========================  =====  ========================  ====================
+=======  ======  ========================  ====================
+lanes N  width   take                      packer
+=======  ======  ========================  ====================
+3        3       a whole lane-row          no carry
+3        2       two consecutive blocks    carry of 0, 2 or 1
+2        2 or 3  a whole lane-row of 2     carry of 0, 2 or 1
+=======  ======  ========================  ====================
 
 Byte parity of every taken block is checked at the take register, and an
 error counts in the lane's ``PARITY_ERROR`` counter. The block is delivered
