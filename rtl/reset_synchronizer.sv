@@ -18,7 +18,9 @@ module reset_synchronizer (
     end
   end
 
-  // the tester drives the reset directly in scan mode
-  assign rst_n = scan_mode ? raw_rst_n : stage2;
+  // the tester drives the reset directly in scan mode. Written as an OR
+  // rather than a mux, because a low raw reset already clears stage2 and the
+  // mux's redundant term lets the raw reset reach registers in functional mode
+  assign rst_n = stage2 | (scan_mode & raw_rst_n);
 
 endmodule
