@@ -50,7 +50,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=two_lanes",
+      "+test=lock_thresholds",
+      "+test=marker_faults",
+      "+test=skew_overflow",
+      "+test=lane_modes",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers_parity",
+      "+test=counter_saturation"
     ]
   },
   "spec": "doc/specification.rst",
