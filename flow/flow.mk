@@ -1,0 +1,86 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_DIR := $(FLOW_DIR)/../checks
+
+FLOW_BUILD ?= build/flow
+FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/lane_aggregator.v)
+FLOW_SDC ?= constraints/lane_aggregator_func.sdc
+FLOW_SHIFT_SDC ?= constraints/lane_aggregator_shift.sdc
+FLOW_THREADS ?= $(or $(TOOL_THREADS),4)
+FLOW_PICTURE_WIDTH ?= 400
+LAYOUT_DIR ?= build/layout
+OPENROAD ?= openroad -exit -no_splash
+KLAYOUT ?= klayout
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS
+
+FLOW_COMMON := $(addprefix $(FLOW_DIR)/,settings.tcl setup.tcl constraints.tcl)
+FLOW_LOGS := $(FLOW_BUILD)/logs
+
+# one stage, with its log
+define flow_stage
+	@test -n "$(PNR)" || { echo "PNR is not set, include tools/tools.mk"; exit 1; }
+	@mkdir -p $(FLOW_LOGS)
+	$(PNR) $(FLOW_DIR)/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: floorplan scan-swap place cts route layout layout-picture floorplan-check floorplan-check-bad flow-clean
+
+floorplan: $(FLOW_BUILD)/floorplan.odb
+scan-swap: $(FLOW_BUILD)/scan.odb
+place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+layout: $(LAYOUT_DIR)/lane_aggregator.gds
+layout-picture: $(FLOW_BUILD)/place.png
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_COMMON) \
+    $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl taps.tcl pins.tcl pdn.tcl)
+	$(call flow_stage,floorplan)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/scan_swap.tcl
+	$(call flow_stage,scan_swap)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl
+	$(call flow_stage,place)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/cts.tcl
+	$(call flow_stage,cts)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/route.tcl
+	$(call flow_stage,route)
+
+# routed layout for sign-off, with its netlist and parasitics
+$(LAYOUT_DIR)/lane_aggregator.def: $(FLOW_BUILD)/route.odb
+	mkdir -p $(LAYOUT_DIR)
+	cp $(FLOW_BUILD)/route.def $@
+	cp $(FLOW_BUILD)/route.v $(LAYOUT_DIR)/lane_aggregator.v
+	cp $(FLOW_BUILD)/route.spef $(LAYOUT_DIR)/lane_aggregator.spef
+
+$(LAYOUT_DIR)/lane_aggregator.v $(LAYOUT_DIR)/lane_aggregator.spef: $(LAYOUT_DIR)/lane_aggregator.def
+
+$(LAYOUT_DIR)/lane_aggregator.gds: $(LAYOUT_DIR)/lane_aggregator.def $(FLOW_DIR)/gds.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd def_file=$< -rd gds_file=$@ \
+	  > $(FLOW_LOGS)/gds.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/gds.log; exit 1; }
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/picture.tcl
+	FLOW_PICTURE_DEF=$(FLOW_BUILD)/place.def FLOW_PICTURE=$@ \
+	FLOW_PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
+
+# floorplan and scan check
+floorplan-check: $(FLOW_BUILD)/place.odb
+	CHECK_DEF=$(FLOW_BUILD)/floorplan.def CHECK_STAGE=floorplan \
+	  $(OPENROAD) $(CHECKS_DIR)/floorplan_check.tcl
+	CHECK_DEF=$(FLOW_BUILD)/place.def CHECK_STAGE=place \
+	  $(OPENROAD) $(CHECKS_DIR)/floorplan_check.tcl
+
+# the check must fail on a mirrored bank 1 macro
+floorplan-check-bad: $(FLOW_BUILD)/place.odb
+	sed -E '/u_bank1_lo\.u_macro fakeram/ s/ N ;/ FN ;/' $(FLOW_BUILD)/place.def \
+	  > $(FLOW_BUILD)/place_bad.def
+	! CHECK_DEF=$(FLOW_BUILD)/place_bad.def CHECK_STAGE=place \
+	  $(OPENROAD) $(CHECKS_DIR)/floorplan_check.tcl
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
