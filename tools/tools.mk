@@ -17,7 +17,8 @@ SYNTH_INPUTS := tools/synth.tcl $(SYNTH_SDC) design.json $(SYNTH_RTL)
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),CROSSBAR_BLOCKS=$(CROSSBAR_BLOCKS)))
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl OUT=$(SYNTH_DIR) SDC=$(SYNTH_SDC) CROSSBAR_BLOCKS=$(CROSSBAR_BLOCKS) \
 	  THREADS=$(TOOL_THREADS) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -63,3 +64,6 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 # simulation
 # four-state run of a file list, with the cells' specify paths and timing checks off
 simulate = $(POPPY) sim -nospecify --threads 1 --seed 1 -f $(1) --top $(2)
+
+# layout
+PNR = $(LAYPNR) -exit -no_splash
