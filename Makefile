@@ -12,9 +12,9 @@ SIGNOFF_CONFIG := signoff/lane_aggregator.toml
 # each stamp is rewritten only when the hash of what it lists differs
 STAMPS := build/stamps
 define content_stamp
-$(STAMPS)/$(1).sha: FORCE
+$(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@new=$$$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	@new=$$$$({ cat $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1); \
 	  old=$$$$(cat $$@ 2>/dev/null || true); \
 	  if [ "$$$$new" != "$$$$old" ]; then echo $$$$new > $$@; fi
 endef
@@ -31,6 +31,49 @@ help:
 	@echo "make model      the protocol models (outside CI)"
 
 include tools/tools.mk
--include flow/flow.mk
--include murphi/model.mk
+include flow/flow.mk
+include murphi/model.mk
 include checks/checks.mk
+
+# bench runs in the simulator
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_DIR := build/sim
+
+.PHONY: sim
+sim: $(BENCH_RUNS:%=$(SIM_DIR)/%.log)
+
+$(SIM_DIR)/%.log: $(SYNTH_RTL) tb/bench.f tb/lane_aggregator_tb.sv model/lane_aggregator_model.sv
+	mkdir -p $(SIM_DIR)
+	$(call simulate,tb/bench.f,lane_aggregator_tb) +test=$* > $@.part 2>&1 || { tail -n 20 $@.part; exit 1; }
+	grep -q '^BENCH PASS' $@.part || { tail -n 20 $@.part; exit 1; }
+	mv $@.part $@
+
+# continuous integration
+CI_DIR := build/signoff/ci
+PLACED_NETLIST := $(FLOW_BUILD)/place.v
+
+.PHONY: test ci-function ci-layout ci-equiv ci-early
+test: ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci-layout: place floorplan-check ci-equiv ci-early
+
+$(PLACED_NETLIST): $(FLOW_BUILD)/place.odb flow/write_netlist.tcl
+	NETLIST_DEF=$(FLOW_BUILD)/place.def NETLIST_OUT=$@ $(OPENROAD) flow/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+
+ci-equiv: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=place
+
+ci-early: $(FLOW_BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out $(CI_DIR)/early
+
+# sign-off of the whole design from a clean build
+.PHONY: signoff signoff-own
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lane_aggregator
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-own: check-xprop check-scan check-targets

@@ -33,20 +33,25 @@ route: $(FLOW_BUILD)/route.odb
 layout: $(LAYOUT_DIR)/lane_aggregator.gds
 layout-picture: $(FLOW_BUILD)/place.png
 
-$(FLOW_BUILD)/floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_COMMON) \
-    $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl taps.tcl pins.tcl pdn.tcl)
+$(eval $(call content_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_COMMON) \
+    $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl taps.tcl pins.tcl pdn.tcl)))
+$(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call flow_stage,floorplan)
 
-$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/scan_swap.tcl
+$(eval $(call content_stamp,scan_swap,$(FLOW_BUILD)/floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.tcl))
+$(FLOW_BUILD)/scan.odb: $(STAMPS)/scan_swap.sha
 	$(call flow_stage,scan_swap)
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/scan.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl))
+$(FLOW_BUILD)/place.odb: $(STAMPS)/place.sha
 	$(call flow_stage,place)
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/cts.tcl
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl))
+$(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.sha
 	$(call flow_stage,cts)
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/route.tcl
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb $(FLOW_COMMON) $(FLOW_DIR)/route.tcl))
+$(FLOW_BUILD)/route.odb: $(STAMPS)/route.sha
 	$(call flow_stage,route)
 
 # routed layout for sign-off, with its netlist and parasitics
