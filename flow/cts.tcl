@@ -52,7 +52,7 @@ foreach iterm $macro_clocks {
 set macro_buffers {}
 foreach lane [lsort [array names lane_pins]] {
   set lane_buffer [odb::dbInst_create $block $lane_master macro_clock_$lane]
-  set lane_net [odb::dbNet_create $block macro_clock_$lane]
+  set lane_net [odb::dbNet_create $block macro_clock_${lane}_net]
   [$lane_buffer findITerm A] connect $root_net
   [$lane_buffer findITerm Y] connect $lane_net
   set sum_x 0
@@ -64,7 +64,7 @@ foreach lane [lsort [array names lane_pins]] {
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set name macro_clock_${lane}_[incr index]
     set buffer [odb::dbInst_create $block $pin_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $lane_net
     [$buffer findITerm Y] connect $net
     $iterm connect $net
@@ -108,7 +108,8 @@ while {[mean_latency $apb_clock [lindex $modes 0]_slow] < $core_latency - $clock
   set loads [$apb_net getITerms]
   set name apb_clock_delay_[llength $delays]
   set delay [odb::dbInst_create $block $delay_master $name]
-  set delayed [odb::dbNet_create $block $name]
+  # a net may not share its name with a cell in the written netlist
+  set delayed [odb::dbNet_create $block ${name}_net]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $delayed

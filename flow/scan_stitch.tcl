@@ -248,7 +248,7 @@ while {[llength $loads] > 1} {
     set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
     set name scan_en_tree_${level}_[llength $next]
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set sum_x 0
     set sum_y 0
     foreach iterm $group {
