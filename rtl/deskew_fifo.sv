@@ -360,7 +360,8 @@ module deskew_fifo #(
   // assertions, written without implication so that synthesis front ends accept them
   read_to_fill : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !($past(rst_n, 3) && $past(read_valid, 3) && !$past(flush, 3) && !$past(flush, 2) && !$past(flush, 1))
+    !($past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1) && $past(read_valid, 3)
+      && !$past(flush, 3) && !$past(flush, 2) && !$past(flush, 1))
     || fill_valid
   );
 
