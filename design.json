@@ -59,7 +59,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers_parity",
-      "+test=counter_saturation"
+      "+test=counter_saturation",
+      "+test=marker_protocol",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,7 +43,9 @@ module lane_aggregator_model #(
   output logic [1:0]   obs_carry,
   output int unsigned  obs_row_epoch,
   output logic         obs_row_backlog,
-  output logic [20:0]  obs_window_count
+  output logic [20:0]  obs_window_count,
+  output logic [2:0]   obs_wrong_marker,
+  output logic [3:0]   obs_protocol
 );
 
   localparam logic [63:0] MARKER_PATTERN = 64'hA6C3_5E91_0F7B_24D8;
@@ -257,6 +259,11 @@ module lane_aggregator_model #(
   logic         read_fault_event [3];
   logic         realign_event;
   int unsigned  flush_count;
+  logic         popped;
+
+  // cases reached, by bit: numbers 128 apart in the search, a second marker
+  // while one is pending, a flush after a pop, a lane 2 block in a flush
+  logic [3:0]   protocol_case;
 
   logic         take_valid;
   int           take_size;
@@ -378,6 +385,8 @@ module lane_aggregator_model #(
     aligned_lanes   = 3;
     stream_position = 0;
     realign_event   = 1'b0;
+    popped          = 1'b0;
+    protocol_case   = '0;
     take_valid      = 1'b0;
     take_size       = 0;
     carry_size      = 0;
@@ -470,6 +479,12 @@ module lane_aggregator_model #(
     int           taken_lane [3];
     logic         backlog;
 
+    protocol_case = '0;
+    if (flush && popped)
+      protocol_case[2] = 1'b1;
+    if (flush && stage3_valid[2])
+      protocol_case[3] = 1'b1;
+
     // nothing is released once the lane mode differs from the one aligned to
     active      = {cfg_three_lanes, 2'b11};
     lanes       = aligned_lanes;
@@ -523,6 +538,10 @@ module lane_aggregator_model #(
             all_flagged = 1'b0;
         end
       if (all_flagged) begin
+        for (int a = 0; a < 3; a++)
+          for (int b = a + 1; b < 3; b++)
+            if (active[a] && active[b] && head[a].seq_number - head[b].seq_number == 8'd128)
+              protocol_case[0] = 1'b1;
         first  = 1'b1;
         newest = '0;
         for (int l = 0; l < 3; l++)
@@ -714,6 +733,8 @@ module lane_aggregator_model #(
         header  = out_block[l][3:0];
         if (header == HEADER_CONTROL && payload[63:0] == MARKER_PATTERN) begin
           if (payload[71:64] == 8'(l)) begin
+            if (pending_flag[l])
+              protocol_case[1] = 1'b1;
             pending_flag[l] = 1'b1;
             pending_seq[l]  = payload[79:72];
           end else begin
@@ -827,6 +848,7 @@ module lane_aggregator_model #(
     in_word[2]  = rx_lane2_data;
 
     // controller state
+    popped = pop[0] || pop[1] || pop[2];
     if (flush)
       flush_count++;
     realign_event = flush;
@@ -927,8 +949,12 @@ module lane_aggregator_model #(
     obs_carry        <= 2'(carry_size);
     obs_row_epoch    <= out_row_epoch;
     obs_row_backlog  <= out_row_backlog;
-    for (int l = 0; l < 3; l++)
+    obs_protocol     <= protocol_case;
+    for (int l = 0; l < 3; l++) begin
       obs_window_count[7*l +: 7] <= window_headers[l];
+      obs_wrong_marker[l] <= stage3_valid[l] && stage3_block[l][3:0] == HEADER_CONTROL
+                             && stage3_block[l][67:4] == MARKER_PATTERN && stage3_block[l][75:68] != 8'(l);
+    end
   end
 
 endmodule

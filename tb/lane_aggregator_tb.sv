@@ -112,6 +112,8 @@ module lane_aggregator_tb;
   int unsigned  model_row_epoch [2];
   logic         model_row_backlog [2];
   logic [20:0]  model_window_count [2];
+  logic [2:0]   model_wrong_marker [2];
+  logic [3:0]   model_protocol [2];
 
   for (genvar m = 0; m < 2; m++) begin : g_model
     lane_aggregator_model #(
@@ -152,7 +154,9 @@ module lane_aggregator_tb;
       .obs_carry        (model_carry[m]),
       .obs_row_epoch    (model_row_epoch[m]),
       .obs_row_backlog  (model_row_backlog[m]),
-      .obs_window_count (model_window_count[m])
+      .obs_window_count (model_window_count[m]),
+      .obs_wrong_marker (model_wrong_marker[m]),
+      .obs_protocol     (model_protocol[m])
     );
   end
 
@@ -231,6 +235,10 @@ module lane_aggregator_tb;
   int           marker_lane_override [3];
   int           marker_seq_offset [3];
   bit           extra_marker [3];
+  bit           false_after_drop [3];
+  bit           false_pending [3];
+  bit           false_in_last_row [3];
+  int           lane_marker_period [3];
 
   // transmitted stream, by tag
   logic [131:0] sent_block [int unsigned];
@@ -273,15 +281,22 @@ module lane_aggregator_tb;
     end
   endfunction
 
-  function automatic logic [131:0] marker_block(input int lane);
+  function automatic logic [131:0] pattern_block(input int lane, input logic [7:0] number);
     logic [127:0] payload;
     payload = '0;
     payload[63:0]  = MARKER_PATTERN;
-    payload[71:64] = 8'(marker_lane_override[lane] >= 0 ? marker_lane_override[lane] : lane);
-    payload[79:72] = tx_seq + 8'(marker_seq_offset[lane]);
+    payload[71:64] = 8'(lane);
+    payload[79:72] = number;
+    return {payload, HEADER_CONTROL};
+  endfunction
+
+  function automatic logic [131:0] marker_block(input int lane);
+    logic [131:0] block;
+    block = pattern_block(marker_lane_override[lane] >= 0 ? marker_lane_override[lane] : lane,
+                          tx_seq + 8'(marker_seq_offset[lane]));
     marker_lane_override[lane] = -1;
     marker_seq_offset[lane] = 0;
-    return {payload, HEADER_CONTROL};
+    return block;
   endfunction
 
   function automatic void start_lane(input int lane, input int offset);
@@ -310,10 +325,13 @@ module lane_aggregator_tb;
       for (int l = 0; l < tx_lanes; l++) begin
         logic [131:0] block;
         block = marker_block(l);
-        if (drop_marker[l])
-          drop_marker[l] = 1'b0;
-        else
+        if (drop_marker[l]) begin
+          drop_marker[l]      = 1'b0;
+          false_pending[l]    = false_after_drop[l];
+          false_after_drop[l] = 1'b0;
+        end else begin
           push_block(l, block, 1'b1, tx_period);
+        end
       end
       tx_row = 0;
     end else begin
@@ -324,6 +342,14 @@ module lane_aggregator_tb;
         logic [3:0]   header;
         stream = tx_lanes * tx_row + j;
         lane = (j + tx_row) % tx_lanes;
+        // data blocks that match the marker pattern: after a lost marker with its number,
+        // in the last row of a period with the number after the next
+        if (false_pending[lane] || (false_in_last_row[lane] && tx_row == tx_period_rows - 1)) begin
+          push_block(lane, pattern_block(lane, false_pending[lane] ? tx_seq : tx_seq + 8'd2), 1'b0, tx_period);
+          false_pending[lane]     = 1'b0;
+          false_in_last_row[lane] = 1'b0;
+          continue;
+        end
         tx_tag++;
         payload = {$urandom, $urandom, $urandom, tx_tag};
         header = HEADER_DATA;
@@ -365,6 +391,7 @@ module lane_aggregator_tb;
     while (markers_size[lane] > 0 && marker_end[lane][markers_head[lane]] <= lane_bits_sent[lane]) begin
       int period;
       period = marker_period[lane][markers_head[lane]];
+      lane_marker_period[lane] = period;
       markers_head[lane] = (markers_head[lane] + 1) % 64;
       markers_size[lane]--;
       if (!marker_arrivals.exists(period)) begin
@@ -438,6 +465,10 @@ module lane_aggregator_tb;
       marker_lane_override[l] = -1;
       marker_seq_offset[l]    = 0;
       extra_marker[l]         = 1'b0;
+      false_after_drop[l]     = 1'b0;
+      false_pending[l]        = 1'b0;
+      false_in_last_row[l]    = 1'b0;
+      lane_marker_period[l]   = 0;
     end
     lane_offset[1] = lane_offset[0];
     line_phase[1]  = line_phase[0];
@@ -639,6 +670,7 @@ module lane_aggregator_tb;
   int          dut_rows;
   bit          stream_check_paused;
   int unsigned stream_check_epoch [2];
+  int          stream_first_period [2];
 
   function automatic void check_stream(input int id, input logic [395:0] data, input logic cw_start,
                                        input logic [1:0] lanes, input int unsigned epoch);
@@ -684,6 +716,7 @@ module lane_aggregator_tb;
         fail($sformatf("%s: expected stream block %0d/%0d, got %0d/%0d", who,
                        next_period, next_block, period[0], stream[0]));
     end else begin
+      stream_first_period[id] = period[0];
       if (stream[0] != 0)
         fail($sformatf("%s: first row after alignment starts at stream block %0d", who, stream[0]));
       if (stream_started[id] && period[0] <= stream_last_period[id])
@@ -697,6 +730,24 @@ module lane_aggregator_tb;
     stream_last_block[id]  = stream[0];
     stream_last_epoch[id]  = epoch;
     rows_delivered[id]++;
+  endfunction
+
+  // rows that the stream check does not cover: 0 in order, 1 blocks of different periods,
+  // 2 blocks of one period out of order, 3 a block that was never sent
+  int row_shapes [4];
+
+  function automatic int row_shape(input logic [395:0] data);
+    int unsigned tag [3];
+    for (int k = 0; k < 3; k++) begin
+      tag[k] = data[132*k + 4 +: 32];
+      if (!sent_block.exists(tag[k]) || sent_block[tag[k]] !== data[132*k +: 132])
+        return 3;
+    end
+    if (sent_period[tag[1]] != sent_period[tag[0]] || sent_period[tag[2]] != sent_period[tag[0]])
+      return 1;
+    if (sent_stream[tag[1]] != sent_stream[tag[0]] + 1 || sent_stream[tag[2]] != sent_stream[tag[0]] + 2)
+      return 2;
+    return 0;
   endfunction
 
   // latency measured on the design's own rows
@@ -721,6 +772,9 @@ module lane_aggregator_tb;
   // a mismatch is reported where it starts, so that held outputs do not repeat it every cycle
   bit mismatch [7];
 
+  // protocol cases that the model reached, by the bits of obs_protocol
+  int protocol_cases [4];
+
   function automatic void compare_output(input int index, input string name, input logic [395:0] expected,
                                          input logic [395:0] got);
     if (got !== expected) begin
@@ -740,7 +794,8 @@ module lane_aggregator_tb;
       compare_output(3, "row_lanes", 396'(model_row_lanes[0]), 396'(row_lanes));
       compare_output(4, "st_lane_lock", 396'(model_lane_lock[0]), 396'(st_lane_lock));
       compare_output(5, "st_aligned", 396'(model_aligned[0]), 396'(st_aligned));
-      compare_output(6, "scan_out", 396'(0), 396'(scan_out));
+      if (scan_mode !== 1'b1)
+        compare_output(6, "scan_out", 396'(0), 396'(scan_out));
       if (row_valid === 1'b1) begin
         dut_rows++;
         if (!stream_check_paused && model_row_epoch[0] >= stream_check_epoch[0])
@@ -748,9 +803,11 @@ module lane_aggregator_tb;
       end
       for (int m = 0; m < 2; m++)
         if (model_row_valid[m]) begin
-          if (stream_check_paused || model_row_epoch[m] < stream_check_epoch[m])
+          if (stream_check_paused || model_row_epoch[m] < stream_check_epoch[m]) begin
             stream_started[m] = 1'b0;
-          else
+            if (m == 0)
+              row_shapes[row_shape(model_row_data[m])]++;
+          end else
             check_stream(m, model_row_data[m], model_row_cw_start[m], model_row_lanes[m], model_row_epoch[m]);
           if (drain_open && !drain_closed[m]) begin
             if (model_row_backlog[m]) begin
@@ -765,8 +822,20 @@ module lane_aggregator_tb;
         end
       if (model_flush[0])
         carry_seen[model_carry[0]] = 1'b1;
+      for (int c = 0; c < 4; c++)
+        if (model_protocol[0][c])
+          protocol_cases[c]++;
     end
   end
+
+  // apb reset: nothing completes once the slice has seen it
+  bit apb_reset_seen;
+
+  always @(posedge apb_pclk) apb_reset_seen <= !apb_presetn;
+
+  always @(negedge apb_pclk)
+    if (checking && apb_reset_seen && !apb_presetn && apb_pready !== 1'b0)
+      fail("apb_pready high while apb_presetn is asserted");
 
   // resets and waits
   task automatic wait_cycles(input int count);
@@ -830,6 +899,47 @@ module lane_aggregator_tb;
       waited++;
     end
     bad_headers_left[lane] = count;
+  endtask
+
+  // the lane's PHY sends nothing for a while, which moves its skew
+  task automatic pause_lane(input int lane, input int cycles);
+    lane_start_cycle[lane] = cycle + cycles;
+  endtask
+
+  task automatic wait_marker_sent(input int lane, input int period, input string what);
+    int waited;
+    waited = 0;
+    while (lane_marker_period[lane] < period && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (lane_marker_period[lane] < period)
+      fail($sformatf("marker of period %0d not sent on lane %0d (%s)", period, lane, what));
+  endtask
+
+  // lane 0 has just sent this period's marker, and the next marker row is not yet made
+  task automatic wait_period_start(output int period);
+    wait_marker_sent(0, lane_marker_period[0] + 1, "start of a period");
+    period = lane_marker_period[0];
+  endtask
+
+  task automatic resume_stream_check();
+    for (int m = 0; m < 2; m++)
+      stream_check_epoch[m] = model_flush_count[m];
+    stream_check_paused = 1'b0;
+  endtask
+
+  task automatic set_core_period(input real period);
+    core_low_ns  = $floor(period * 500.0 + 0.5) / 1000.0;
+    core_high_ns = period - core_low_ns;
+  endtask
+
+  // core_rst_n low across the next core clock edge only, which scan_mode passes straight to the registers
+  task automatic core_reset_one_edge();
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
   endtask
 
   function automatic real gbps(input int rows, input int cycles);
@@ -1060,9 +1170,128 @@ module lane_aggregator_tb;
     read_all_registers();
   endtask
 
+  task automatic run_marker_protocol();
+    int  period;
+    int  reached;
+    int  shapes;
+    real drain_rate;
+    real width2_rate;
+    transmitter_start(3, 3, PHY_LINE, 0, 0);
+    reset_all();
+    write_register(MARKER_CFG, 32'd3);
+    wait_aligned(4000, "initial lock");
+    wait_rows(30, 1000, "first rows");
+
+    // numbers 128 apart in the search: lane 0's counts as newest and lane 1's head is
+    // discarded, so the lanes align one period later
+    wait_period_start(period);
+    marker_seq_offset[1] = 128;
+    for (int l = 0; l < 3; l++)
+      wait_marker_sent(l, period, "before numbers 128 apart");
+    reached = protocol_cases[0];
+    write_register(CTRL, 32'h103);
+    wait_aligned(1500, "after numbers 128 apart");
+    wait_rows(20, 1000, "rows after numbers 128 apart");
+    if (protocol_cases[0] == reached)
+      fail("the search never held numbers 128 apart");
+    if (stream_first_period[0] != period + 2)
+      fail($sformatf("aligned on period %0d after numbers 128 apart in period %0d", stream_first_period[0], period + 1));
+
+    // a false marker in a period's last row and then the true one, in the search: the true
+    // marker replaces the pending number and the lanes align on its period
+    wait_period_start(period);
+    false_in_last_row[0] = 1'b1;
+    for (int l = 0; l < 3; l++)
+      wait_marker_sent(l, period, "before a second marker in the search");
+    reached = protocol_cases[1];
+    write_register(CTRL, 32'h103);
+    wait_aligned(1500, "after a second marker in the search");
+    wait_rows(20, 1000, "rows after a second marker in the search");
+    if (protocol_cases[1] == reached)
+      fail("no marker arrived while one was pending in the search");
+    if (stream_first_period[0] != period + 1)
+      fail($sformatf("aligned on period %0d, not on the true marker's period %0d", stream_first_period[0], period + 1));
+
+    // the same while aligned: lane 1 is a block short at the marker row
+    reached = protocol_cases[1];
+    false_in_last_row[1] = 1'b1;
+    wait_unaligned(1000, "second marker on lane 1 while aligned");
+    wait_aligned(1500, "after a second marker while aligned");
+    wait_rows(20, 1000, "rows after a second marker while aligned");
+    if (protocol_cases[1] == reached)
+      fail("no marker arrived while one was pending on lane 1");
+    expect_register(counter_address(1, MARKER_FAULT), 32'd1);
+
+    // a lost marker on lane 2 and a next block that matches the pattern with the expected
+    // number: the checks pass, rows a block apart follow, and the next marker row faults
+    stream_check_paused = 1'b1;
+    shapes = row_shapes[2];
+    drop_marker[2] = 1'b1;
+    false_after_drop[2] = 1'b1;
+    wait_unaligned(1500, "lost marker hidden on lane 2");
+    wait_aligned(1500, "after a hidden lost marker");
+    resume_stream_check();
+    wait_rows(20, 1000, "rows after a hidden lost marker");
+    note($sformatf("%0d rows a block apart before the marker check", row_shapes[2] - shapes));
+    if (row_shapes[2] == shapes)
+      fail("no rows a block apart after a hidden lost marker");
+    expect_register(counter_address(2, MARKER_FAULT), 32'd1);
+
+    // realignments in a drain, where the cycle before each flush pops; one take a cycle after
+    // them shows that every free-slot count came back to eight
+    reached = protocol_cases[2];
+    for (int i = 0; i < 3; i++) begin
+      write_register(CTRL, 32'h2);
+      wait_cycles(400);
+      write_register(CTRL, 32'h3);
+      write_register(CTRL, 32'h103);
+      wait_aligned(1500, "after a realignment in a drain");
+      wait_rows(10, 1000, "rows after a realignment in a drain");
+    end
+    note($sformatf("%0d flushes right after a pop", protocol_cases[2] - reached));
+    if (protocol_cases[2] - reached < 3)
+      fail("realignments in a drain did not follow a pop");
+    write_register(CTRL, 32'h2);
+    wait_cycles(600);
+    write_register(CTRL, 32'h3);
+    measure_drain(3000, drain_rate, width2_rate);
+    note($sformatf("drain after the realignments %0.1f Gbps over %0d rows", drain_rate, drain_rows[0]));
+    if (CROSSBAR_BLOCKS == 3 && (drain_rows[0] < 100 || drain_rows[0] != drain_last[0] - drain_first[0] + 1))
+      fail($sformatf("backlogged rows %0d over %0d cycles after realignments in a drain: not one take a cycle",
+                     drain_rows[0], drain_last[0] - drain_first[0] + 1));
+
+    // a wrong number on lane 1's marker in the search, with lane 1 trailing by 60 cycles: the
+    // flush falls between the markers of lanes 0 and 2 and that of lane 1, the lanes align on
+    // markers of different periods, and the next marker check realigns
+    pause_lane(1, 60);
+    wait_cycles(200);
+    wait_rows(20, 1000, "rows with lane 1 trailing");
+    wait_period_start(period);
+    marker_seq_offset[1] = 1;
+    wait_marker_sent(0, period + 1, "before a wrong number in the search");
+    wait_marker_sent(2, period + 1, "before a wrong number in the search");
+    if (lane_marker_period[1] > period)
+      fail("lane 1 does not trail lanes 0 and 2");
+    stream_check_paused = 1'b1;
+    shapes = row_shapes[1];
+    write_register(CTRL, 32'h103);
+    wait_aligned(1500, "on markers of different periods");
+    wait_unaligned(1500, "marker check after a wrong number");
+    wait_aligned(1500, "after a wrong number in the search");
+    resume_stream_check();
+    wait_rows(20, 1000, "rows after a wrong number in the search");
+    note($sformatf("%0d rows paired blocks of different periods", row_shapes[1] - shapes));
+    if (row_shapes[1] == shapes)
+      fail("no rows paired blocks of different periods");
+    expect_register(counter_address(0, MARKER_FAULT), 32'd0);
+    expect_register(counter_address(1, MARKER_FAULT), 32'd2);
+    read_all_registers();
+  endtask
+
   task automatic run_skew_overflow();
     logic [31:0] value;
     int          skew0;
+    int          reached;
     transmitter_start(3, 3, PHY_LINE, 820, 1630);
     reset_all();
     write_register(MARKER_CFG, 32'd3);
@@ -1083,6 +1312,42 @@ module lane_aggregator_tb;
     expect_register(counter_address(1, OVERFLOW), 32'd0);
     wait_aligned(6000, "after an overflow");
     wait_rows(60, 1500, "rows after an overflow");
+    read_all_registers();
+
+    // lane 1 in the lead: lane 0 pauses until it trails lane 1, then a hold at the PHY peak
+    pause_lane(0, 1200);
+    wait_cycles(1300);
+    phy_mode = PHY_PEAK;
+    write_register(CTRL, 32'h2);
+    wait_unaligned(2000, "overflow of lane 1");
+    write_register(CTRL, 32'h3);
+    read_register(counter_address(1, OVERFLOW), value);
+    if (value == 32'd0)
+      fail("no overflow counted on lane 1");
+    wait_aligned(6000, "after an overflow of lane 1");
+    wait_rows(60, 1500, "rows after an overflow of lane 1");
+
+    // lane 2 in the lead. Its blocks come mostly two cycles apart at the peak, so one is at
+    // the write side in the overflow's flush cycle, while the FIFO still counts full
+    pause_lane(0, 570);
+    pause_lane(1, 800);
+    wait_cycles(900);
+    reached = protocol_cases[3];
+    for (int i = 0; i < 4 && protocol_cases[3] == reached; i++) begin
+      write_register(CTRL, 32'h2);
+      wait_unaligned(2000, "overflow of lane 2");
+      wait_cycles(4);
+      write_register(CTRL, 32'h3);
+      wait_aligned(6000, "after an overflow of lane 2");
+      wait_rows(60, 1500, "rows after an overflow of lane 2");
+    end
+    if (protocol_cases[3] == reached)
+      fail("no lane 2 block met an overflow's flush");
+    read_register(counter_address(2, OVERFLOW), value);
+    if (value == 32'd0)
+      fail("no overflow counted on lane 2");
+    phy_mode = PHY_LINE;
+    wait_rows(60, 1500, "rows at the line rate");
     read_all_registers();
   endtask
 
@@ -1267,6 +1532,103 @@ module lane_aggregator_tb;
     expect_register(LOCK_CFG, 32'h0040_1040);
     wait_rows(20, 1000, "rows after apb resets");
     read_all_registers();
+
+    // a core clock slower than the apb clock: the core takes each request several apb edges
+    // after the slice raised it, and the held access must not have changed by then
+    set_core_period(23.3);
+    for (int i = 0; i < 4; i++) begin
+      expect_register(CTRL, 32'h3);
+      expect_register(LOCK_CFG, 32'h0040_1040);
+      write_register(INJECT, 32'h3);
+      expect_register(MARKER_CFG, 32'd1);
+      expect_register(INJECT, 32'h3);
+      write_register(INJECT, 32'h0);
+      expect_register(STATUS, 32'h17);
+    end
+    set_core_period(period_ns);
+    wait_rows(20, 1000, "rows after a slow core clock");
+    read_all_registers();
+  endtask
+
+  task automatic run_scan_mode();
+    logic [31:0] rdata;
+    logic        error;
+    bit          completed;
+    int          waited;
+    scan_mode = 1'b1;
+    transmitter_start(3, 1, PHY_LINE, $urandom_range(30, 0), $urandom_range(30, 0));
+    reset_all();
+    write_register(MARKER_CFG, 32'd1);
+    wait_aligned(4000, "initial lock");
+    wait_rows(20, 1000, "first rows");
+    write_register(CTRL, 32'h103);
+    wait_aligned(1500, "after a realignment request");
+    wait_rows(20, 1000, "rows after a realignment request");
+    expect_register(REALIGN_COUNT, 32'd2);
+
+    // a core reset of one clock edge with reads in flight
+    core_reset_one_edge();
+    first_access_after(REALIGN_COUNT);
+    expect_register(REALIGN_COUNT, 32'd1);
+    write_register(MARKER_CFG, 32'd1);
+    wait_aligned(4000, "lock after a one-edge core reset in traffic");
+    wait_rows(20, 1000, "rows after a one-edge core reset in traffic");
+    write_register(CTRL, 32'h103);
+    wait_aligned(1500, "after a second realignment request");
+    wait_rows(20, 1000, "rows after a second realignment request");
+    expect_register(REALIGN_COUNT, 32'd2);
+
+    // the same with every counter's clock gate closed: rows are held first until the head
+    // queues are full, so that no event reaches a counter
+    write_register(CTRL, 32'h2);
+    wait_cycles(100);
+    @(negedge core_clk);
+    if (model_flush[0] !== 1'b0)
+      fail("a flush is pending at the one-edge core reset");
+    core_reset_one_edge();
+    first_access_after(REALIGN_COUNT);
+    expect_register(REALIGN_COUNT, 32'd1);
+    expect_register(MARKER_CFG, 32'd39);
+    read_all_registers();
+    write_register(MARKER_CFG, 32'd1);
+    wait_aligned(4000, "lock after a one-edge core reset");
+    wait_rows(20, 1000, "rows after a one-edge core reset");
+
+    // the same edge as a wrong-lane marker on lane 1 reaches the write side
+    write_register(CTRL, 32'h2);
+    wait_cycles(100);
+    marker_lane_override[1] = 0;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (model_wrong_marker[0][1] !== 1'b1 && waited < 1000);
+    if (model_wrong_marker[0][1] !== 1'b1)
+      fail("no wrong-lane marker reached lane 1's write side");
+    core_reset_one_edge();
+    first_access_after(counter_address(1, MARKER_FAULT));
+    expect_register(counter_address(1, MARKER_FAULT), 32'd0);
+    expect_register(REALIGN_COUNT, 32'd1);
+    write_register(MARKER_CFG, 32'd1);
+    wait_aligned(4000, "lock after a reset on a wrong-lane marker");
+    wait_rows(20, 1000, "rows after a reset on a wrong-lane marker");
+
+    // an apb reset inside a transfer: the slice is held in reset and completes nothing
+    fork
+      apb_transfer(1'b1, LOCK_CFG, 32'h0040_1030, 4'hF, 1'b0, rdata, error, completed);
+      begin
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        #2.0;
+        apb_reset_pulse(41.0);
+      end
+    join
+    if (completed)
+      fail("a transfer completed across an apb reset in scan mode");
+    forget_responses();
+    first_access_after(LOCK_CFG);
+    wait_rows(20, 1000, "rows after an apb reset in scan mode");
+    read_all_registers();
   endtask
 
   task automatic run_registers_parity();
@@ -1443,6 +1805,10 @@ module lane_aggregator_tb;
       stream_started[m] = 1'b0;
       rows_delivered[m] = 0;
     end
+    for (int c = 0; c < 4; c++) begin
+      protocol_cases[c] = 0;
+      row_shapes[c]     = 0;
+    end
     scan_en   = 1'b0;
     scan_mode = 1'b0;
     scan_in   = 8'b0;
@@ -1470,10 +1836,12 @@ module lane_aggregator_tb;
       "two_lanes":          run_two_lanes();
       "lock_thresholds":    run_lock_thresholds();
       "marker_faults":      run_marker_faults();
+      "marker_protocol":    run_marker_protocol();
       "skew_overflow":      run_skew_overflow();
       "lane_modes":         run_lane_modes();
       "core_reset":         run_core_reset();
       "apb_reset":          run_apb_reset();
+      "scan_mode":          run_scan_mode();
       "registers_parity":   run_registers_parity();
       "counter_saturation": run_counter_saturation();
       default:              fail($sformatf("unknown test %s", test_name));
