@@ -77,3 +77,6 @@ signoff: layout
 	$(MAKE) --no-print-directory signoff-own
 
 signoff-own: check-xprop check-scan check-targets
+
+# the read path check reads the workload run's log
+check-targets: $(SIM_DIR)/workload.log
