@@ -72,7 +72,7 @@ ci-early: $(FLOW_BUILD)/place.odb
 
 # sign-off of the whole design from a clean build
 .PHONY: signoff signoff-own
-signoff: layout
+signoff: layout views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lane_aggregator
 	$(MAKE) --no-print-directory signoff-own
 

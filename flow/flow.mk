@@ -89,3 +89,17 @@ floorplan-check-bad: $(FLOW_BUILD)/place.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# hand-off views, one corner a session
+VIEW_DIR ?= build/views
+VIEW_CORNERS := slow typical fast
+
+.PHONY: views
+views: $(VIEW_CORNERS:%=$(VIEW_DIR)/lane_aggregator_%.lib) $(LAYOUT_DIR)/lane_aggregator.gds
+	cp $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(LAYOUT_DIR)/lane_aggregator.v $(LAYOUT_DIR)/lane_aggregator.spef $(VIEW_DIR)/
+	cp $(LAYOUT_DIR)/lane_aggregator.gds $(VIEW_DIR)/
+
+$(VIEW_DIR)/lane_aggregator_%.lib: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/views.tcl $(FLOW_SDC)
+	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
+	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* $(PNR) $(FLOW_DIR)/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
+	  || { tail -n 30 $(FLOW_LOGS)/views_$*.log; exit 1; }
