@@ -11,11 +11,11 @@ that covers it. No requirement was eased.
 ====  =================================  ========  ==============================  ==================================
 id    failing case                       severity  fix                             covered by
 ====  =================================  ========  ==============================  ==================================
-O1    Markers stored in the FIFO cost    serious   Markers are consumed at the     Bench run ``workload`` figure
-      one crossbar cycle a period at               write side and set a            ``drain_gbps``, trial runs at both
-      width 2 with three lanes, so P               marker-follows flag in the      widths, and the crossbar assertion
-      rows take 1.5P + 1 cycles and                next block's sideband, so       of one take per cycle while
-      the drain rate stays under 272               marker rows cost no cycle.      backlogged.
+O1    Markers stored in the FIFO cost    serious   Markers are consumed at the     Bench run ``workload``: figure
+      one crossbar cycle a period at               write side and set a            ``drain_gbps`` (408.1) and the
+      width 2 with three lanes, so P               marker-follows flag in the      width-2 reference model (272.2)
+      rows take 1.5P + 1 cycles and                next block's sideband, so       in the same run, and the crossbar
+      the drain rate stays under 272               marker rows cost no cycle.      assertion of one take per cycle.
       Gbps.
 O2    The drain rate was overstated      minor     The rate is                     Bench run ``workload`` (three
       with two lanes, where a lane-row             min(``CROSSBAR_BLOCKS``, N) x   lanes) and ``two_lanes``.
@@ -25,17 +25,17 @@ O3    With a deep head queue the         minor     The figure runs from the read
       4-cycle read figure was                      decision register to the        every bench run.
       ill-defined (about d + 9 to                  write into the crossbar's
       the queue's first entry).                    input queue.
-O4    One lane-row counter flags valid   minor     Each lane counts its own        Bench run ``workload`` at width
-      markers at width 2, where lanes              blocks since its last marker.   3 and trial run at width 2, with
-      reach the period boundary in                                                 no marker fault counted.
+O4    One lane-row counter flags valid   minor     Each lane counts its own        Bench run ``workload``, with no
+      markers at width 2, where lanes              blocks since its last marker.   marker fault counted by the
+      reach the period boundary in                                                 design or the width-2 model.
       different cycles.
 O5    Marker-to-row latency depends on   minor     The reference model takes       Latency comparison in every run.
       the crossbar width.                          ``CROSSBAR_BLOCKS`` as a
                                                    parameter. Only the memory
                                                    plan is frozen in it.
-L1    Realignment kept stale or gapped   serious   Every realignment flushes       Bench runs ``overflow``,
-      FIFO contents (overflow with                 FIFOs, holding registers,       ``lock_loss`` and ``lane_modes``.
-      ENABLE clear, lock loss on the               reads in flight and head
+L1    Realignment kept stale or gapped   serious   Every realignment flushes       Bench runs ``skew_overflow``,
+      FIFO contents (overflow with                 FIFOs, holding registers,       ``lock_thresholds`` and
+      ENABLE clear, lock loss on the               reads in flight and head        ``lane_modes``.
       leading lane, a 2 to 3 change                queues, aligns only on markers
       with a stale lane 2 sequence).               written after the flush, and a
                                                    newly active lane re-hunts.
@@ -49,7 +49,7 @@ L3    An APB access overlapping a short  serious   Core reset flag set          
                                                    were high, read-data holding
                                                    register outside the core
                                                    reset.
-L4    The packer carry survived          serious   Every realignment clears the    Bench run ``carry_phases``
+L4    The packer carry survived          serious   Every realignment clears the    Bench run ``two_lanes``
       realignment, shifting every later            packer carry and take           (realignment at each carry phase
       row by two blocks in two-lane                position.                       in two-lane mode).
       mode.
@@ -63,16 +63,16 @@ L6    Reset synchronizers cannot be      minor     They and the core-reset flag 
       scanned in ASAP7.                            are the only non-scan           floorplan and scan check in CI.
                                                    registers, listed in the
                                                    specification.
-L7    A wrong-lane marker was accepted   minor     The marker's lane number is     Bench runs ``marker_faults``
-      at alignment with two PHY lanes              checked at the write side; a    (wrong-lane marker) and
-      crossed.                                     wrong one counts a marker       ``crossed_lanes``.
+L7    A wrong-lane marker was accepted   minor     The marker's lane number is     Bench run ``marker_faults``
+      at alignment with two PHY lanes              checked at the write side; a    (wrong-lane marker and lanes
+      crossed.                                     wrong one counts a marker       0 and 1 crossed).
                                                    fault and never aligns.
-B1    The drain goal at width 2 had no   serious   With O1, width 2 reaches 272    Trial run at width 2 and bench
-      margin while marker rows cost a              Gbps exactly. The goal stays    run ``workload``.
-      cycle.                                       at 272.
-B2    Read data cannot run east on M5    minor     Read data runs on M6, and M6    Global-route congestion map over
-      or M7 over the macros.                       straps over the macros take at  the macro rows.
-                                                   most a third of its tracks.
+B1    The drain goal at width 2 had no   serious   With O1, width 2 reaches 272    The width-2 reference model in
+      margin while marker rows cost a              Gbps exactly. The goal stays    bench run ``workload`` (272.2
+      cycle.                                       at 272.                         Gbps).
+B2    Read data cannot run east on M5    minor     Read data runs on M6, and M6    Global route of layout runs 02
+      or M7 over the macros.                       straps over the macros take at  and 03 (16% of tracks used, one
+                                                   most a third of its tracks.     edge one track over).
 B3    A 50 ps SRAM clock lead shrinks    minor     The lead is sized at the fast   Hold at FF on every macro input
       to about 26 ps at FF, leaving no             corner, at least 40 ps.         in the first full layout pass.
       hold slack on the macro inputs.

@@ -8,21 +8,23 @@ nothing: each has its own clocks, resets, lanes, output rows and APB port.
 Hand-off views
 --------------
 
-========================  ===================================================
-view                      made by
-========================  ===================================================
-GDS                       ``make gds``, the routed layout merged with the
-                          kit's cells and macros
-LEF                       ``make views``, an abstract of the routed block
-Liberty (slow, fast,      ``make views``, one timing view per corner, each
-typical)                  written in a session of its own
-netlist                   ``make views``, the routed netlist
-SPEF                      ``make views``, extracted from the routed layout
-SDC                       constraints/ in the repository, one file per mode
-========================  ===================================================
+=====================  ======================================================
+view                   made by ``make views`` in build/views/
+=====================  ======================================================
+GDS                    the routed layout merged with the kit's cells, the
+                       macros as their LEF abstracts
+LEF                    an abstract of the routed block
+Liberty                one timing view per corner (slow, typical, fast), each
+                       written in a session of its own, from the functional
+                       constraints without their input driving cells
+netlist                the routed netlist
+SPEF                   extracted from the routed layout
+SDC                    the constraints of both modes, from constraints/
+=====================  ======================================================
 
-None of these files is committed. They are rebuilt from the repository by the
-targets above.
+None of these files is committed. They are rebuilt from the repository by
+``make views``. The timing views leave out the path exceptions that name
+inner pins, so they can be slightly tighter than the block.
 
 Clocks
 ------

@@ -1,0 +1,121 @@
+Verification
+============
+
+The design is verified by a self-checking top-level testbench with a
+cycle-accurate reference model, by two protocol models (doc/model_checking.rst),
+by the sign-off command's bench, coverage, mutant, gate-level and equivalence
+checks, and by the project's own checks in checks/. The bench and the model
+were written from the specification by engineers who did not write the RTL.
+
+Reference model
+---------------
+
+``model/lane_aggregator_model.sv`` is written against the frozen memory plan:
+per lane two 256 x 128 payload banks and two 256 x 32 sideband banks, with the
+same 4-cycle read latency. It takes the port inputs, follows the
+specification's timing table, FIFO arbitration, prefetch, search, marker
+checks, realignment and packer rules, and predicts every output row, status
+output and register read cycle by cycle. It takes ``CROSSBAR_BLOCKS`` as a
+parameter. The bench instantiates it at the design's width of 3 and again at
+width 2, so that the drain rate at width 2 is measured on the model.
+
+Testbench
+---------
+
+``tb/lane_aggregator_tb.sv`` has a transmitter per lane (headers, scrambler,
+markers, striping, random bit offsets, line-rate and PHY-peak valid patterns,
+skew), an APB master and a checker. Every run compares every row, status
+output, register read and marker-to-row latency with the model, and every
+row's payload with the transmitted stream. ``scan_out`` must be low outside
+``scan_mode``. A watchdog ends each run. The design asserts the 4-cycle read
+path on every read and one take per cycle while backlogged.
+
+========================  =======================================================
+run                       content
+========================  =======================================================
+``workload``              three lanes at line rate (the power window), then PHY
+                          peak (``row_gbps``), then ``CTRL.ENABLE`` held and set
+                          again (``drain_gbps``)
+``two_lanes``             two-lane mode, realignment at each packer carry phase
+``lock_thresholds``       slip from random offsets, lock loss at 16 bad headers
+                          in 64 on the leading lane, thresholds by register
+``marker_faults``         lost, misplaced and wrong-sequence markers, a
+                          wrong-lane marker, lanes 0 and 1 crossed
+``skew_overflow``         skew of 461 blocks, overflow on every lane
+``lane_modes``            3 to 2, and 2 to 3 after a long two-lane period
+``core_reset``            core resets in mid-traffic and in mid-transfer, short
+                          resets, the first access after each, every counter read
+``apb_reset``             APB resets in mid-transfer, the first access after,
+                          a core clock slower than the APB clock
+``registers_parity``      register map, strobes, unmapped addresses, parity
+                          error injection
+``counter_saturation``    counters held at 0xFFFF
+``marker_protocol``       the protocol models' cases: a wrong sequence number in
+                          the search, a false marker after a lost one, a pop just
+                          before a flush, a second pending marker, heads 128 apart
+``scan_mode``             one-edge core resets through the reset bypass, with
+                          reads in flight and with the counters' gates closed, an
+                          APB reset in mid-transfer
+========================  =======================================================
+
+The twelve runs take about 4 s in the simulator. The specification's
+figures come from ``workload``: 189.9 Gbps delivered at the PHY peak and
+408.1 Gbps drained at width 3 (272.2 Gbps for the width-2 model).
+
+Results
+-------
+
+The figures below are from the whole sign-off run recorded in runs/ (run
+03).
+
+==========================  ==============================================
+check                       result
+==========================  ==============================================
+bench                       12 of 12 runs pass
+coverage                    99.3% of lines, 99.1% of branches
+mutants                     30 of 30 over all modules, 18 of 20 in control
+                            logic
+gate-level simulation       every run passes on the synthesized and the
+                            final netlist, from three random starts and
+                            from all ones
+equivalence                 final netlist equal to the synthesized one and
+                            to the RTL, with ``scan_en`` held at 0
+==========================  ==============================================
+
+Surviving mutants
+-----------------
+
+Two mutants in control logic survive. Both were worked through against the
+specification and neither can change an output.
+
+- Lost reset of the FIFO capture register's valid bit
+  (``g_lane[0].u_fifo.data_valid``). After a reset of two or more edges the
+  register reloads 0 from its input. After a one-edge reset through the
+  bypass, the flush, which leaves reset high, holds ``fill_valid`` low and
+  clears the bit. The only other effect is one extra load of ``fill_data``,
+  which is used only with ``fill_valid``, and every ``fill_valid`` follows a
+  fresh load.
+- Lane 2 bank 1 write-data clock gate enable stuck at 1, which turns each read
+  of that bank into a write of the stale write data to the entry being read.
+  The simulation models return the old word on such a cycle, so the read data
+  is right, and the overwritten entry has just been consumed and is always
+  written again before it is read. The argument rests on the macro returning
+  the old word during a write, which the kit's model does.
+
+Known weaknesses
+----------------
+
+- The reset-bypass runs found that the FIFO's read-path assertion looked at
+  the reset in one past cycle only and fired after a one-edge reset with a
+  read in flight. The assertion was corrected, and ``scan_mode`` now covers
+  that case.
+- The crossbar and controller RTL was checked by its writer against a restated
+  copy of the reference model's controller section during development, so the
+  model and those units are not fully independent in their reading of the
+  specification's open points.
+- The design is simulated at ``CROSSBAR_BLOCKS`` = 3 only, because a bench may
+  not override the design's parameters. Width 2 is covered by the model alone.
+- Markers carry no check of their own, so a corrupted marker pairs rows of
+  different periods until the next marker check (specification, section
+  "Alignment"). ``marker_protocol`` fixes this outcome; it is not a fault of
+  the design.

@@ -1,0 +1,17 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack figures
+are at SS for setup and FF for hold in ``func`` mode, in ps. Figures that rest
+on the macros' typical-only Liberty are estimates.
+
+===  ==========================  =======  ===========  ======  =====  =====  ========  ======  =============
+run  what                        commit   stage        WNS     TNS    hold   overflow  DRC     cell area um2
+===  ==========================  =======  ===========  ======  =====  =====  ========  ======  =============
+01   trial synthesis, width 2    45b2a05  synthesis    -14.8   n/a    n/a    n/a       n/a     4,368
+01   trial synthesis, width 3    45b2a05  synthesis    -7.7    -34.1  n/a    n/a       n/a     4,369
+02   first layout to GDS         6ef42e4  routed       +80.3   0      +7.9   1 track   0       5,688
+===  ==========================  =======  ===========  ======  =====  =====  ========  ======  =============
+
+Synthesis slack is by ideal clocks and fan-out wires before repair. Cell area
+excludes the 10,534 um2 of macros.
