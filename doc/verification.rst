@@ -65,8 +65,8 @@ figures come from ``workload``: 189.9 Gbps delivered at the PHY peak and
 Results
 -------
 
-The figures below are from the whole sign-off run recorded in runs/ (run
-03).
+The figures below are from the whole sign-off run at commit d1fe1a5
+(run 03 in runs/).
 
 ==========================  ==============================================
 check                       result

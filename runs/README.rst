@@ -11,6 +11,10 @@ run  what                        commit   stage        WNS     TNS    hold   ove
 01   trial synthesis, width 2    45b2a05  synthesis    -14.8   n/a    n/a    n/a       n/a     4,368
 01   trial synthesis, width 3    45b2a05  synthesis    -7.7    -34.1  n/a    n/a       n/a     4,369
 02   first layout to GDS         6ef42e4  routed       +80.3   0      +7.9   1 track   0       5,688
+03   whole sign-off, FAIL        9d2d079  sign-off     +78.0   0      +10.0  1 track   0       5,673
+03   whole sign-off, PASS        78ddc8e  sign-off     +78.0   0      +10.0  1 track   0       5,673
+03   whole sign-off, no record   a61f1d6  sign-off     +78.0   0      +10.0  1 track   0       5,673
+03   whole sign-off              d1fe1a5  sign-off     +78.0   0      +10.0  1 track   0       5,673
 ===  ==========================  =======  ===========  ======  =====  =====  ========  ======  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Cell area
