@@ -4,7 +4,7 @@ Interface reference
 This reference gives what is seen at the ports and registers of
 ``lane_aggregator``: every port, every register and field, and the outcome
 wherever two requests can meet on one address or resource. The block's
-function and pipeline are in the specification (doc/specification.rst).
+function and pipeline are in the Lane aggregator specification.
 
 Ports
 -----

@@ -9,8 +9,8 @@ copies, both from one GDS. The block is built in the ASAP7 kit, with the core
 clock at 1.0625 GHz (941 ps) at the SS corner, 0.63 V and 100 C.
 
 Ports, registers and the outcome of colliding requests are given in the
-interface reference (doc/interface.rst). The memory map, the floorplan and the
-integration notes are in their own documents in doc/.
+Interface reference. The memory map, the floorplan and the integration notes
+are documents of their own.
 
 Data flow
 ---------
@@ -274,7 +274,8 @@ or a wrong sequence number, is a marker fault. Either counts in the lane's
 ``MARKER_FAULT`` counter and realigns. The check is made on the heads before a
 take, and a take that would include such a head is not made.
 
-The protocol models (doc/model_checking.rst) needed these rules, which the
+The protocol models (Model checking, section "Decisions") needed these
+rules, which the
 design follows:
 
 - At alignment each lane's count stands at ``MARKER_PERIOD`` and its last

@@ -2,7 +2,7 @@ Verification
 ============
 
 The design is verified by a self-checking top-level testbench with a
-cycle-accurate reference model, by two protocol models (doc/model_checking.rst),
+cycle-accurate reference model, by two protocol models (the Model checking document),
 by the sign-off command's bench, coverage, mutant, gate-level and equivalence
 checks, and by the project's own checks in checks/. The bench and the model
 were written from the specification by engineers who did not write the RTL.
