@@ -22,8 +22,13 @@ TARGETS_NETLISTS ?= $(or $(SYNTH_NETLIST),build/synth/lane_aggregator.v) build/l
 TARGETS_SDC ?= constraints/lane_aggregator_func.sdc
 TARGETS_HOLD_PATTERN ?= hold*
 READ_PATH_LOGS ?= build/sim/workload.log
+RESET_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/lane_aggregator.v)
+RESET_TOP ?= lane_aggregator
+RESET_SDC ?= constraints/lane_aggregator_func.sdc
+RESET_PORTS ?= core_rst_n core_clk apb_presetn apb_pclk
 
-.PHONY: check-xprop check-scan check-targets check-xprop-bad check-scan-bad check-targets-bad
+.PHONY: check-xprop check-scan check-targets check-resets check-xprop-bad check-scan-bad check-targets-bad \
+  check-resets-bad
 
 # the kit models the RVT cells only, and the LVT and SLVT cells have the same
 # functions, so a netlist is simulated from a copy with every cell taken as RVT
@@ -97,3 +102,22 @@ check-targets-bad: $(TARGETS_DEF)
 	! $(CHECK_MAKE) check-targets CHECK_BUILD=$(CHECK_BUILD)/targets_bad \
 	  TARGETS_DEF=$(CHECK_BUILD)/targets_bad/layout.def
 	grep '^FAIL .*fakeram_256x128' $(CHECK_BUILD)/targets_bad/targets/targets.log
+
+# reset assertion aligned to the clock
+check-resets: $(RESET_NETLIST) $(RESET_SDC) checks/reset_alignment.tcl
+	mkdir -p $(CHECK_BUILD)/resets
+	RESET_NETLIST=$(RESET_NETLIST) RESET_TOP=$(RESET_TOP) RESET_SDC=$(RESET_SDC) \
+	RESET_PORTS="$(RESET_PORTS)" RESET_THREADS=$(CHECK_THREADS) \
+	  $(OPENROAD) checks/reset_alignment.tcl > $(CHECK_BUILD)/resets/resets.log 2>&1 \
+	  || { grep -E '^(netlist|asynchronous|endpoints|  |FAIL|resets:|Error)' $(CHECK_BUILD)/resets/resets.log; exit 1; }
+	grep -E '^(netlist|asynchronous|endpoints|  |resets:)' $(CHECK_BUILD)/resets/resets.log
+	grep -q '^resets: PASS' $(CHECK_BUILD)/resets/resets.log
+
+# the check must fail on a synchronizer whose cleared stage drives a register
+# and a clock gate directly
+check-resets-bad: tests/cases/reset_unaligned.v tests/cases/reset_unaligned.sdc
+	! $(CHECK_MAKE) check-resets CHECK_BUILD=$(CHECK_BUILD)/resets_bad \
+	  RESET_NETLIST=tests/cases/reset_unaligned.v RESET_TOP=reset_unaligned \
+	  RESET_SDC=tests/cases/reset_unaligned.sdc RESET_PORTS="raw_rst_n clk"
+	grep '^FAIL u_register/D' $(CHECK_BUILD)/resets_bad/resets/resets.log
+	grep '^FAIL u_gate/ENA' $(CHECK_BUILD)/resets_bad/resets/resets.log
