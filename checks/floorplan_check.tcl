@@ -415,7 +415,13 @@ if {$stage eq "place"} {
       incr scan_flops
     } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]} {
       set name [string map {\\ {}} [$inst getName]]
-      if {[lindex [split $name .] 0] ni $scan_unscanned} {
+      set unscanned 0
+      foreach pattern $scan_unscanned {
+        if {[string match $pattern $name]} {
+          set unscanned 1
+        }
+      }
+      if {!$unscanned} {
         fail "register $name ($master) is not a scan flop"
       }
     }

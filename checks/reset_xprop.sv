@@ -161,9 +161,10 @@ module reset_xprop;
     scan_en        = 1'b0;
     scan_mode      = 1'b0;
 
-    // the synchronized resets are asserted at once, and every register has
-    // taken its synchronous reset after one edge of its clock
-    apb_cycles(2);
+    // the synchronizers' plain stages start unknown, so the synchronized
+    // resets assert on the second edge and every register has taken its
+    // synchronous reset on the third
+    apb_cycles(3);
     checking = 1'b1;
     apb_cycles(3);
 

@@ -57,22 +57,22 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # resets
-# core_rst_n is asserted asynchronously and reaches only the core reset
-# synchronizer's clear pins. One core period keeps its wire short and lands the
-# release within one cycle of the pin.
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells {u_core_reset.stage*}]
+# core_rst_n is asserted asynchronously and reaches only the clear pins of the
+# core reset synchronizer's first two stages. One core period keeps its wire
+# short and lands the release within one cycle of the pin.
+set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells {u_core_reset.stage1* u_core_reset.stage2*}]
 # the release is resynchronized, so no hold relation to core_clk exists
-set_false_path -hold -from [get_ports core_rst_n] -to [get_cells {u_core_reset.stage*}]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells {u_core_reset.stage1* u_core_reset.stage2*}]
 # apb_presetn reaches only the APB reset synchronizer, bounded as core_rst_n
-set_max_delay 941 -ignore_clock_latency -from [get_ports apb_presetn] -to [get_cells {u_apb_reset.stage*}]
+set_max_delay 941 -ignore_clock_latency -from [get_ports apb_presetn] -to [get_cells {u_apb_reset.stage1* u_apb_reset.stage2*}]
 # the release is resynchronized, so no hold relation to apb_pclk exists
-set_false_path -hold -from [get_ports apb_presetn] -to [get_cells {u_apb_reset.stage*}]
+set_false_path -hold -from [get_ports apb_presetn] -to [get_cells {u_apb_reset.stage1* u_apb_reset.stage2*}]
 # the core-reset flag is cleared asynchronously by the synchronized core
-# reset, and its own two stages on apb_pclk resynchronize the release. One
-# core period bounds the wire across the block.
-set_max_delay 941 -ignore_clock_latency -from [get_cells {u_core_reset.stage2*}] -to [get_cells {u_core_reset_flag.stage*}]
+# reset, and its own stages on apb_pclk resynchronize it. One core period
+# bounds the wire across the block.
+set_max_delay 941 -ignore_clock_latency -from [get_cells {u_core_reset.stage4*}] -to [get_cells {u_core_reset_flag.stage1* u_core_reset_flag.stage2*}]
 # core_clk and apb_pclk are asynchronous, so the flag has no hold relation
-set_false_path -hold -from [get_cells {u_core_reset.stage2*}] -to [get_cells {u_core_reset_flag.stage*}]
+set_false_path -hold -from [get_cells {u_core_reset.stage4*}] -to [get_cells {u_core_reset_flag.stage1* u_core_reset_flag.stage2*}]
 
 # register access handshake
 # the request is resynchronized by two core flops. One core period bounds the

@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed once, before design work, against the requirements and
-the plan alone. The reviewers worked concrete cases in ordinary operation, at
+The plan was reviewed before design work, against the requirements and the
+plan alone. The reviewers worked concrete cases in ordinary operation, at
 limits, errors and mode changes, and against the budgets, and reported only
-faults that they could show. Every finding below is fixed in the
+faults that they could show. A second review of the plan, which ran nothing,
+gave row R1, and the check named in its row showed the case on the design. Every finding below is fixed in the
 specification. The last column names the bench run, assertion or layout run
 that covers it. No requirement was eased.
 
@@ -59,8 +60,8 @@ L5    The test-mode constraints left     serious   ``func`` holds the scan input
                                                    ``shift`` holds ``scan_mode``
                                                    at 1 and times ``scan_en`` and
                                                    ``scan_in``.
-L6    Reset synchronizers cannot be      minor     They and the core-reset flag    The scan chain check and the
-      scanned in ASAP7.                            are the only non-scan           floorplan and scan check in CI.
+L6    Reset synchronizers cannot be      minor     Their asynchronously cleared    The scan chain check and the
+      scanned in ASAP7.                            stages are the only non-scan    floorplan and scan check in CI.
                                                    registers, listed in the
                                                    specification.
 L7    A wrong-lane marker was accepted   minor     The marker's lane number is     Bench run ``marker_faults``
@@ -82,6 +83,19 @@ B4    Sign-off adds ``macro_mw`` on top  minor     ``macro_mw`` adds 1.01 mW to 
 B5    The input budget was overstated.   minor     About 445 ps from pin to        Input paths at SS in the
                                                    register, so every ``rx_`` bit  placement run.
                                                    is registered beside its pin.
+R1    The asynchronously cleared         serious   Two stages without reset        ``check-resets`` on the
+      reset synchronizer output drove              follow the cleared stages of    synthesized, placed and final
+      synchronous resets, clock gate               each synchronizer, and every    netlists (1,448 endpoints failed
+      enables and, through the                     register and clock gate takes   before the fix, none after), and
+      core-reset flag, the register                the last one, so the assertion  bench runs ``core_reset`` and
+      slice's launch logic. A reset                is aligned to the clock and     ``apb_reset``.
+      just before an edge could be                 timed.
+      taken by some registers and
+      missed by others, so that a row
+      could leave with ``row_valid``
+      high and part of ``row_data``
+      cleared, or a request could rise
+      over stale held address and data.
 ====  =================================  ========  ==============================  ==================================
 
 The run names above are those of the testbench's plusargs. A row whose run is

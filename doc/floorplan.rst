@@ -103,10 +103,11 @@ against both clocks.
 Scan
 ----
 
-After the floorplan, every register except the three reset synchronizers is
-swapped for an ASAP7 scan flip-flop. After the first global placement the
-flip-flops are stitched by location into eight chains: chains 0 to 6 hold
-about 1,367 ``core_clk`` flip-flops each and chain 7 the 75 ``apb_pclk``
-flip-flops of the register slice. Each ``scan_out`` bit is driven by an AND of
+After the floorplan, every register except the asynchronously cleared stages
+of the three reset synchronizers is swapped for an ASAP7 scan flip-flop.
+After the first global placement the flip-flops are stitched by location into
+eight chains: chains 0 to 6 hold about 1,367 ``core_clk`` flip-flops each and
+chain 7 the 79 ``apb_pclk`` flip-flops of the register slice and of the APB
+reset and core-reset flag synchronizers. Each ``scan_out`` bit is driven by an AND of
 ``scan_mode`` and its chain's last flip-flop. ``scan_en`` is buffered as a
 tree of its own.

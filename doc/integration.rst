@@ -47,9 +47,11 @@ Resets
 ------
 
 ``core_rst_n`` and ``apb_presetn`` are active low and may be asserted
-asynchronously. Each is synchronized inside the block and released after two
-edges of its own clock, which must run during and after the reset. Either
-reset may be applied alone. The specification's section "Resets" gives what
+asynchronously. Each is synchronized inside the block, takes effect two or
+three edges of its own clock after it falls and is released four edges after
+it rises. The clock must run during and after the reset, and at power-up the
+reset must be held across at least three of its edges. Either reset may be
+applied alone. The specification's section "Resets" gives what
 each does to the other domain.
 
 Port timing

@@ -211,22 +211,31 @@ An APB transfer and a core reset            The transfer takes effect in the
                                             registers hold their reset values
                                             after the core reset, and the next
                                             transfer completes normally.
-A transfer that starts during a core reset  Ends in its first access cycle
-                                            with ``apb_pslverr``, no effect.
+A transfer that starts during a core reset  Ends with ``apb_pslverr`` and
+                                            no effect. It ends in its first
+                                            access cycle once the slice sees
+                                            the core-reset flag, which is set
+                                            at most three ``core_clk`` edges
+                                            and three ``apb_pclk`` edges after
+                                            ``core_rst_n`` falls.
 A transfer in the first cycle after a       Ends with ``apb_pslverr`` and no
 core reset ends                             effect while the core-reset flag is
-                                            still set, which it is for two
-                                            ``core_clk`` and up to three
+                                            still set, which it is for four
+                                            ``core_clk`` and up to five
                                             ``apb_pclk`` edges after
                                             ``core_rst_n`` rises. The first
                                             transfer that starts after the flag
                                             clears completes normally.
-An APB transfer and an APB reset            The transfer is abandoned without
-                                            completion. A write takes effect if
-                                            the core had already seen its
-                                            request, and otherwise has none.
-                                            The order is free. No other
-                                            register changes.
+An APB transfer and an APB reset            A transfer that completes before
+                                            the slice takes the synchronized
+                                            reset, two or three ``apb_pclk``
+                                            edges after ``apb_presetn`` falls,
+                                            ends normally. Any other is
+                                            abandoned without completion. A
+                                            write takes effect if the core had
+                                            already seen its request, and
+                                            otherwise has none. The order is
+                                            free. No other register changes.
 A transfer in the first cycle after an      Waits until the acknowledge of any
 APB reset ends                              abandoned transfer is low, then
                                             completes normally.

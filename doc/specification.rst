@@ -373,19 +373,33 @@ its edge detector leaves reset as if the request were high. The read-data
 holding register is outside the core reset, so its value stays stable while
 the acknowledge returns. The core reset reaches ``apb_pclk`` through a flag, a
 reset synchronizer on ``apb_pclk`` whose input is the core's synchronized
-reset. The flag is set asynchronously, however short the core reset, and
-clears two ``apb_pclk`` edges after the core's reset ends. A transfer during
-which the slice sees the flag set ends with ``apb_pslverr``.
+reset. The flag is set two or three ``apb_pclk`` edges after the core's
+synchronized reset asserts, however short the core reset, and clears four
+``apb_pclk`` edges after it is released. A transfer during which the slice
+sees the flag set ends with ``apb_pslverr``.
 
 Resets
 ------
 
-Each domain has its own reset synchronizer, asserted asynchronously and
-released synchronously after two clock edges, and bypassed by ``scan_mode``.
-Every other flip-flop is reset synchronously from it, because no ASAP7 scan
-flip-flop has an asynchronous reset. The ``clock_gate`` wrapper forces its
-enable on while its domain's reset is asserted, so every gated register sees
-the reset.
+Each domain has its own reset synchronizer of four stages, bypassed by
+``scan_mode``. The raw reset clears the first two stages asynchronously, and
+they release it after two clock edges. Two stages without reset follow, so
+that the synchronized reset both asserts and releases on a clock edge. It
+asserts two or three edges after the raw reset falls, however short the raw
+reset, and releases four edges after the raw reset rises. Every other
+flip-flop is reset synchronously from it, because no ASAP7 scan flip-flop has
+an asynchronous reset. The ``clock_gate`` wrapper forces its enable on while
+its domain's reset is asserted, so every gated register sees the reset.
+
+Because the synchronized reset is aligned to the clock, every register and
+every clock gate of a domain sees its assertion on the same edge, and the
+path from the last stage is timed like any other. Were the asynchronously
+cleared stage to drive the registers, a reset arriving just before an edge
+could be taken by some registers and missed by others in that cycle, so that
+a row could leave with ``row_valid`` high and part of ``row_data`` cleared,
+and a clock gate's enable could change inside its setup window. At power-up
+the raw reset must be held across at least three edges of its clock, because
+the two stages without reset start unknown.
 
 Core reset alone (``core_rst_n`` low):
 
@@ -399,7 +413,9 @@ Core reset alone (``core_rst_n`` low):
 
 APB reset alone (``apb_presetn`` low):
 
-- no APB transfer completes and ``apb_pready`` is low;
+- from the edge at which the slice takes the synchronized reset until that
+  reset is released, no APB transfer completes and ``apb_pready`` is low. A
+  transfer that completes in the two or three edges before it ends normally;
 - the core keeps running on its configuration, which the APB reset does not
   change, and its counters keep counting;
 - a transfer in progress is abandoned. If the core had already seen its
@@ -410,15 +426,17 @@ APB reset alone (``apb_presetn`` low):
 Test modes
 ----------
 
-``scan_mode`` high bypasses the reset synchronizers and forces the scan
-outputs to follow the chains. Outside ``scan_mode`` every ``scan_out`` bit is
-low. ``scan_en`` is the shift enable of every scan flip-flop and the test
-enable of every clock gate. Every register is scanned except the two reset
-synchronizers and the core-reset flag, which have asynchronous set or reset.
-Eight chains are stitched by location after the first global placement. The
-register slice has chain 7 to itself, and the core chains 0 to 6. No chain
-mixes the two clock domains. ASAP7's scan flip-flop has only QN, so the chains
-invert at every stage.
+``scan_mode`` high bypasses the reset synchronizers, the core-reset flag's
+included, and forces the scan outputs to follow the chains. Outside
+``scan_mode`` every ``scan_out`` bit is low. ``scan_en`` is the shift enable
+of every scan flip-flop and the test enable of every clock gate. Every
+register is scanned except the first two stages of each reset synchronizer,
+which have asynchronous set and reset. Eight chains are stitched by location
+after the first global placement. The ``apb_pclk`` registers (the register
+slice and the plain stages of the APB reset and core-reset flag synchronizers)
+have chain 7 to themselves, and the core chains 0 to 6. No chain mixes the two
+clock domains. ASAP7's scan flip-flop has only QN, so the chains invert at
+every stage.
 
 =========  ========  ========================================================
 mode       clocks    constraints

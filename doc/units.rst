@@ -143,10 +143,10 @@ register_slice
 port                       dir  width  function
 =========================  ===  =====  ========================================
 ``apb_pclk``, ``rst_n``    in   1      APB clock and its synchronized reset
-``core_in_reset``          in   1      core-reset flag: high while the core
-                                       reset is asserted and two
-                                       ``apb_pclk`` edges after, set
-                                       asynchronously
+``core_in_reset``          in   1      core-reset flag: set two or three
+                                       ``apb_pclk`` edges after the core
+                                       reset asserts, clear four edges
+                                       after it is released
 ``apb_*``                  in   51     the APB inputs of the top
 ``apb_prdata``             out  32     registered
 ``apb_pready``             out  1      registered
@@ -224,9 +224,9 @@ module                      contents
                             ``rst_n`` (forces the enable on while low),
                             ``scan_en``, ``gated_clk``
 ``synchronizer``            two flip-flops: ``clk``, ``rst_n``, ``d``, ``q``
-``reset_synchronizer``      two flip-flops with asynchronous reset:
-                            ``clk``, ``raw_rst_n``, ``scan_mode``, ``rst_n``.
-                            Three copies: the core reset, the APB reset, and
-                            the core-reset flag (on ``apb_pclk``, from the
-                            core's synchronized reset)
+``reset_synchronizer``      two flip-flops with asynchronous reset, then
+                            two without: ``clk``, ``raw_rst_n``,
+                            ``scan_mode``, ``rst_n``. Three copies: the core
+                            reset, the APB reset, and the core-reset flag (on
+                            ``apb_pclk``, from the core's synchronized reset)
 ==========================  ====================================================

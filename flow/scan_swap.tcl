@@ -18,7 +18,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  if {[lsearch -exact $scan_unscanned [lindex [split $name .] 0]] >= 0} {
+  set unscanned 0
+  foreach pattern $scan_unscanned {
+    if {[string match $pattern $name]} {
+      set unscanned 1
+    }
+  }
+  if {$unscanned} {
     lappend kept $name
     continue
   }

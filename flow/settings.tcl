@@ -72,7 +72,8 @@ set m8_m9_cut_pitch 0.114
 # scan
 set scan_chain_count 8
 set scan_apb_chain 7
-set scan_unscanned {u_core_reset u_apb_reset u_core_reset_flag}
+# the asynchronously cleared stages of the reset synchronizers have no scan twin
+set scan_unscanned {u_core_reset.stage1* u_core_reset.stage2* u_apb_reset.stage1* u_apb_reset.stage2* u_core_reset_flag.stage1* u_core_reset_flag.stage2*}
 set scan_band 10.8
 set scan_tree_fanout 24
 set scan_tree_upper_fanout 6

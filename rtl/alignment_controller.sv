@@ -221,13 +221,13 @@ module alignment_controller (
   // one take a cycle while the heads are there, written without
   // implication, which some synthesis front ends reject
   take_when_ready: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(aligned && !flush && cfg_enable && plan_three_lanes == cfg_three_lanes
       && (&(head_valid | ~take_lanes)) && !(|marker_fault)) || take
   );
 
   take_has_heads: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !take || (aligned && (&(head_valid | ~take_lanes)))
   );
 

@@ -359,19 +359,19 @@ module deskew_fifo #(
 
   // assertions, written without implication so that synthesis front ends accept them
   read_to_fill : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !($past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1) && $past(read_valid, 3)
       && !$past(flush, 3) && !$past(flush, 2) && !$past(flush, 1))
     || fill_valid
   );
 
   holding_register_free : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !block_accept || !write_valid || write_commit
   );
 
   queue_slots_bounded : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     free_slots <= QUEUE_DEPTH
   );
 

@@ -131,17 +131,17 @@ module head_queue (
 
   // written without implication, which some synthesis front ends reject
   fill_held: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(rst_n && fill_valid && !flush) || (head_valid && tail_data == $past(fill_data))
   );
 
   fill_has_room: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(fill_valid && !flush) || !(head_valid && !pop && ring_count == 3'(RING_DEPTH))
   );
 
   pop_has_head: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !pop || head_valid
   );
 

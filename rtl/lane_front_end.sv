@@ -279,10 +279,10 @@ module lane_front_end #(
   end
 
   // invariants
-  a_avail_range : assert property (@(posedge clk) disable iff (!rst_n)
+  a_avail_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (avail <= 9'd195) || (avail == 9'h1ff));
 
-  a_block_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  a_block_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(block_valid && $past(block_valid)));
 
 endmodule

@@ -7,6 +7,8 @@ module reset_synchronizer (
 
   logic stage1;
   logic stage2;
+  logic stage3;
+  logic stage4;
 
   always_ff @(posedge clk or negedge raw_rst_n) begin
     if (!raw_rst_n) begin
@@ -18,9 +20,17 @@ module reset_synchronizer (
     end
   end
 
-  // the tester drives the reset directly in scan mode. Written as an OR
-  // rather than a mux, because a low raw reset already clears stage2 and the
-  // mux's redundant term lets the raw reset reach registers in functional mode
-  assign rst_n = stage2 | (scan_mode & raw_rst_n);
+  // stage2 falls at any time, so two plain stages bring the assertion onto the
+  // clock. Every synchronous reset and clock gate enable then sees it on the
+  // same edge, and its path is timed.
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+    stage4 <= stage3;
+  end
+
+  // the tester drives the reset directly in scan mode. Written as a product
+  // of sums, so that with scan_mode low the raw reset meets a constant 1 and
+  // reaches no register
+  assign rst_n = (stage4 | scan_mode) & (raw_rst_n | ~scan_mode);
 
 endmodule

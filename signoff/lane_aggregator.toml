@@ -30,7 +30,7 @@ model = ["tb/fakeram7_256x32.v"]
 # resets
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "apb_presetn", "u_core_reset.stage2*"]
+from = ["core_rst_n", "apb_presetn", "u_core_reset.stage4*"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers and the core-reset flag, so the tester drives both resets straight to the registers on its own timing"
 
@@ -38,13 +38,13 @@ reason = "scan_mode bypasses the reset synchronizers and the core-reset flag, so
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through a two-stage reset synchronizer on their own clock"
+reason = "outside pins, which clear the first two stages of a four-stage reset synchronizer on their own clock"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2*"]
+from = ["u_core_reset.stage4*"]
 modes = ["func"]
-reason = "the core-reset flag: the synchronized core reset clears a two-stage reset synchronizer on apb_pclk"
+reason = "the core-reset flag: the synchronized core reset clears the first two stages of a four-stage reset synchronizer on apb_pclk"
 
 # register access handshake
 [[crossing]]
@@ -89,3 +89,4 @@ reason = "no register has a field in these write data bits, which ignore writes"
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
