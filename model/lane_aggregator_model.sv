@@ -71,7 +71,10 @@ module lane_aggregator_model #(
   assign scan_out = 8'b0;
 
   // reset synchronizers
-  logic core_sync1, core_sync2, apb_sync1, apb_sync2, flag_sync1, flag_sync2;
+  // stages 3 and 4 have no reset and start unknown
+  logic core_sync1, core_sync2, core_sync3, core_sync4;
+  logic apb_sync1, apb_sync2, apb_sync3, apb_sync4;
+  logic flag_sync1, flag_sync2, flag_sync3, flag_sync4;
   logic core_rst_sync_n, apb_rst_sync_n, core_in_reset;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -83,6 +86,11 @@ module lane_aggregator_model #(
       core_sync2 <= core_sync1;
     end
 
+  always_ff @(posedge core_clk) begin
+    core_sync3 <= core_sync2;
+    core_sync4 <= core_sync3;
+  end
+
   always_ff @(posedge apb_pclk or negedge apb_presetn)
     if (!apb_presetn) begin
       apb_sync1 <= 1'b0;
@@ -92,9 +100,15 @@ module lane_aggregator_model #(
       apb_sync2 <= apb_sync1;
     end
 
-  assign core_rst_sync_n = scan_mode ? core_rst_n : core_sync2;
-  assign apb_rst_sync_n  = scan_mode ? apb_presetn : apb_sync2;
+  always_ff @(posedge apb_pclk) begin
+    apb_sync3 <= apb_sync2;
+    apb_sync4 <= apb_sync3;
+  end
 
+  assign core_rst_sync_n = scan_mode ? core_rst_n : core_sync4;
+  assign apb_rst_sync_n  = scan_mode ? apb_presetn : apb_sync4;
+
+  // core-reset flag
   always_ff @(posedge apb_pclk or negedge core_rst_sync_n)
     if (!core_rst_sync_n) begin
       flag_sync1 <= 1'b0;
@@ -104,7 +118,12 @@ module lane_aggregator_model #(
       flag_sync2 <= flag_sync1;
     end
 
-  assign core_in_reset = !(scan_mode ? core_rst_sync_n : flag_sync2);
+  always_ff @(posedge apb_pclk) begin
+    flag_sync3 <= flag_sync2;
+    flag_sync4 <= flag_sync3;
+  end
+
+  assign core_in_reset = !(scan_mode ? core_rst_sync_n : flag_sync4);
 
   // register slice on apb_pclk
   logic         request;

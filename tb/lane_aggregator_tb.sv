@@ -828,14 +828,26 @@ module lane_aggregator_tb;
     end
   end
 
-  // apb reset: nothing completes once the slice has seen it
-  bit apb_reset_seen;
+  // apb reset: nothing completes while the slice is held in reset. Outside scan mode
+  // that is from the fourth edge after apb_presetn falls, as the synchronized reset
+  // asserts two or three edges after the fall, to the fourth edge after it rises.
+  int apb_fall_edges;
+  int apb_rise_edges;
+  bit apb_slice_reset;
 
-  always @(posedge apb_pclk) apb_reset_seen <= !apb_presetn;
+  always @(negedge apb_presetn) apb_fall_edges = 0;
+  always @(posedge apb_presetn) apb_rise_edges = 0;
+
+  always @(posedge apb_pclk) begin
+    apb_fall_edges++;
+    apb_rise_edges++;
+    apb_slice_reset <= scan_mode ? !apb_presetn
+                                 : apb_fall_edges >= 4 && (!apb_presetn || apb_rise_edges <= 4);
+  end
 
   always @(negedge apb_pclk)
-    if (checking && apb_reset_seen && !apb_presetn && apb_pready !== 1'b0)
-      fail("apb_pready high while apb_presetn is asserted");
+    if (checking && apb_slice_reset && apb_pready !== 1'b0)
+      fail("apb_pready high while the slice is held in apb reset");
 
   // resets and waits
   task automatic wait_cycles(input int count);
@@ -1459,7 +1471,9 @@ module lane_aggregator_tb;
     wait_cycles(100);
     read_all_counters();
     core_rst_n = 1'b0;
-    wait_cycles(20);
+    // the core-reset flag is set within three core_clk and three apb_pclk edges
+    wait_cycles(3);
+    repeat (3) @(posedge apb_pclk);
     apb_transfer(1'b1, MARKER_CFG, 32'd7, 4'hF, 1'b0, rdata, error, completed);
     if (!(completed && error))
       fail("a transfer that starts during a core reset did not end with pslverr");
@@ -1501,14 +1515,14 @@ module lane_aggregator_tb;
     wait_rows(20, 1000, "rows across an apb reset");
     read_all_registers();
 
-    // inside a counter clear that the core has seen
+    // inside a counter clear that the core has seen. The reset falls in the setup phase,
+    // because the slice takes it two or three edges late and would otherwise complete
+    // the transfer.
     fork
       apb_transfer(1'b1, counter_address(2, BAD_HEADER), 32'h0, 4'h1, 1'b0, rdata, error, completed);
       begin
         @(posedge apb_pclk);
-        @(posedge apb_pclk);
-        @(posedge apb_pclk);
-        #2.0;
+        #3.0;
         apb_reset_pulse(23.0);
       end
     join
@@ -1518,7 +1532,11 @@ module lane_aggregator_tb;
     first_access_after(counter_address(2, BAD_HEADER));
     expect_register(counter_address(2, BAD_HEADER), 32'd0);
 
-    // inside a write that the slice has not registered
+    // inside a write that the core has not seen. At the nominal core clock the core takes
+    // a new request before the reset reaches the slice, so the core clock is slowed here
+    // to keep the last transfer's acknowledge high and the slice holding the write back.
+    set_core_period(23.3);
+    expect_register(LOCK_CFG, 32'h0040_1040);
     fork
       apb_transfer(1'b1, LOCK_CFG, 32'h0020_0810, 4'hF, 1'b0, rdata, error, completed);
       begin
@@ -1527,6 +1545,9 @@ module lane_aggregator_tb;
         apb_reset_pulse(31.0);
       end
     join
+    if (completed)
+      fail("a transfer completed across an apb reset");
+    set_core_period(period_ns);
     forget_responses();
     first_access_after(LOCK_CFG);
     expect_register(LOCK_CFG, 32'h0040_1040);
@@ -1633,13 +1654,16 @@ module lane_aggregator_tb;
 
   task automatic run_registers_parity();
     logic [31:0] value;
-    transmitter_start(3, 1, PHY_LINE, $urandom_range(30, 0), $urandom_range(30, 0));
     reset_all();
     expect_register(CTRL, 32'h3);
     expect_register(LOCK_CFG, 32'h0040_1040);
     expect_register(MARKER_CFG, 32'd39);
     expect_register(INJECT, 32'h0);
     expect_register(SKEW, 32'h0);
+
+    // the lanes start only now, so that they cannot align on the reset period before
+    // MARKER_CFG is written, which would realign once more at the first marker check
+    transmitter_start(3, 1, PHY_LINE, $urandom_range(30, 0), $urandom_range(30, 0));
     write_register(MARKER_CFG, 32'd1);
     wait_aligned(4000, "initial lock");
     wait_rows(20, 1000, "first rows");
