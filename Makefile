@@ -52,13 +52,13 @@ $(SIM_DIR)/%.log: $(SYNTH_RTL) tb/bench.f tb/lane_aggregator_tb.sv model/lane_ag
 CI_DIR := build/signoff/ci
 PLACED_NETLIST := $(FLOW_BUILD)/place.v
 
-.PHONY: test ci-function ci-layout ci-equiv ci-early
+.PHONY: test ci-function ci-layout ci-equiv ci-early ci-resets
 test: ci-function ci-layout
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-ci-layout: place floorplan-check ci-equiv ci-early
+ci-layout: place floorplan-check ci-equiv ci-early ci-resets
 
 $(PLACED_NETLIST): $(FLOW_BUILD)/place.odb flow/write_netlist.tcl
 	NETLIST_DEF=$(FLOW_BUILD)/place.def NETLIST_OUT=$@ $(OPENROAD) flow/write_netlist.tcl > $@.log 2>&1 \
@@ -66,6 +66,9 @@ $(PLACED_NETLIST): $(FLOW_BUILD)/place.odb flow/write_netlist.tcl
 
 ci-equiv: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=place
+
+ci-resets: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory check-resets RESET_NETLIST=$(PLACED_NETLIST) CHECK_BUILD=$(CI_DIR)/checks
 
 ci-early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out $(CI_DIR)/early
@@ -77,6 +80,7 @@ signoff: layout views
 	$(MAKE) --no-print-directory signoff-own
 
 signoff-own: check-xprop check-scan check-targets
+	$(MAKE) --no-print-directory check-resets RESET_NETLIST=build/layout/lane_aggregator.v
 
 # the read path check reads the workload run's log
 check-targets: $(SIM_DIR)/workload.log

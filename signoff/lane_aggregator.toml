@@ -90,3 +90,23 @@ workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
+# outline, fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 146.286
+max = 146.286
+
+[[goal]]
+figure = "die_height_um"
+min = 189.54
+max = 189.54
+
+[[goal]]
+figure = "core_width_um"
+min = 144.126
+max = 144.126
+
+[[goal]]
+figure = "core_height_um"
+min = 187.38
+max = 187.38
