@@ -23,7 +23,7 @@ define flow_stage
 	  || { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan scan-swap place cts route layout layout-picture floorplan-check floorplan-check-bad flow-clean
+.PHONY: floorplan scan-swap place cts route layout layout-picture doc-picture floorplan-check floorplan-check-bad flow-clean
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan-swap: $(FLOW_BUILD)/scan.odb
@@ -32,6 +32,7 @@ cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 layout: $(LAYOUT_DIR)/lane_aggregator.gds
 layout-picture: $(FLOW_BUILD)/place.png
+doc-picture: doc/layout.png
 
 $(eval $(call content_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_COMMON) \
     $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl taps.tcl pins.tcl pdn.tcl)))
@@ -72,6 +73,14 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/picture.tcl
 	FLOW_PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
+
+# the README's picture, of the routed block
+doc/layout.png: $(LAYOUT_DIR)/lane_aggregator.def $(FLOW_DIR)/picture.tcl
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ \
+	FLOW_PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(FLOW_LOGS)/doc_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/doc_picture.log; exit 1; }
 
 # floorplan and scan check
 floorplan-check: $(FLOW_BUILD)/place.odb
