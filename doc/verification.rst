@@ -65,8 +65,8 @@ figures come from ``workload``: 189.9 Gbps delivered at the PHY peak and
 Results
 -------
 
-The figures below are from the whole sign-off run at commit d1fe1a5
-(run 03 in runs/).
+The figures below are from the whole sign-off run at commit dcd8ca6
+(run 05 in runs/).
 
 ==========================  ==============================================
 check                       result
@@ -105,6 +105,15 @@ specification and neither can change an output.
 Known weaknesses
 ----------------
 
+- Simulation applies each reset to every register on one edge, so it cannot
+  show a reset that some registers take an edge before others. The alignment
+  of every reset assertion to the clock rests on the timing check
+  ``check-resets`` (Own checks, section "Reset alignment"), run on the
+  synthesized, placed and routed netlists.
+- The APB-reset case of a write that the core has not seen is run with the
+  core clock slowed to 23.3 ns, which keeps the previous acknowledge high.
+  At speed the core takes any request that the slice raises in the two or
+  three edges before the slice takes the reset.
 - The reset-bypass runs found that the FIFO's read-path assertion looked at
   the reset in one past cycle only and fired after a one-edge reset with a
   read in flight. The assertion was corrected, and ``scan_mode`` now covers

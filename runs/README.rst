@@ -15,7 +15,24 @@ run  what                        commit   stage        WNS     TNS    hold   ove
 03   whole sign-off, PASS        78ddc8e  sign-off     +78.0   0      +10.0  1 track   0       5,673
 03   whole sign-off, no record   a61f1d6  sign-off     +78.0   0      +10.0  1 track   0       5,673
 03   whole sign-off              d1fe1a5  sign-off     +78.0   0      +10.0  1 track   0       5,673
+04   reset alignment, flow       8b88c0f  routed       +78.2   0      +5.4   0         0       5,712
+05   whole sign-off, RTL freeze  dcd8ca6  sign-off     +87.0   0      +4.6   0         0       5,712
 ===  ==========================  =======  ===========  ======  =====  =====  ========  ======  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Cell area
 excludes the 10,534 um2 of macros.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 8b88c0f, with the outline below, which the
+sign-off goals hold. An RTL change after the freeze names its reason from a
+report, a review or a failing test in its commit message.
+
+=========================  ====================================
+item                       value
+=========================  ====================================
+die                        146.286 x 189.540 um, 27,727.0 um2
+core                       144.126 x 187.380 um, 27,006.3 um2
+starting utilization       56.0% of the core, macros included
+=========================  ====================================
