@@ -104,10 +104,19 @@ Scan
 ----
 
 After the floorplan, every register except the asynchronously cleared stages
-of the three reset synchronizers is swapped for an ASAP7 scan flip-flop.
-After the first global placement the flip-flops are stitched by location into
-eight chains: chains 0 to 6 hold about 1,367 ``core_clk`` flip-flops each and
-chain 7 the 79 ``apb_pclk`` flip-flops of the register slice and of the APB
-reset and core-reset flag synchronizers. Each ``scan_out`` bit is driven by an AND of
-``scan_mode`` and its chain's last flip-flop. ``scan_en`` is buffered as a
+of the three reset synchronizers is swapped for an ASAP7 scan flip-flop. After
+the first global placement the flip-flops are stitched by location into eight
+chains: chains 0 to 6 hold about 1,367 ``core_clk`` flip-flops each and chain
+7 the 79 ``apb_pclk`` flip-flops of the register slice and of the APB reset
+and core-reset flag synchronizers. Each ``scan_out`` bit is driven by an AND
+of ``scan_mode`` and its chain's last flip-flop. ``scan_en`` is buffered as a
 tree of its own.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7, so that M8 and
+M9 carry only power. Timing and hold are repaired on the global routes at the slow and the fast
+corner in both modes, and the rows are then filled. The kit's LEF files carry
+no antenna rules, so the flow has no antenna repair step and the sign-off
+command's antenna check does not apply.
