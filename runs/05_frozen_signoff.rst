@@ -35,11 +35,13 @@ hold slack, ``func``, FF   +4.6 ps (``apb_paddr[3]`` to its held
                            address register)
 setup slack, ``shift``     +301.4 ps
 clock latency, skew, slew  293 ps, 20.6 ps, 33.0 ps
-port register skew         7.3 ps at SS on ``core_clk`` (47.1 allowed)
+mean clock arrival, SS     ``core_clk`` 268.8 ps, ``apb_pclk`` 293.0 ps
+port register skew, SS     ``core_clk`` 7.3 ps (47.1 allowed),
+                           ``apb_pclk`` 0.8 ps (500 allowed)
 synthesized cells          27,338
 placed cells               31,542
 cell area                  5,712 um2
-utilization                60.7% of the core, macros included
+utilization                60.7% of the core, macros and taps included
 wire length                275,577 um
 power (workload window)    79.0 mW, of which macros 66.2 mW
 static IR drop             VDD 1.64% (11.5 mV), VSS 1.58% (11.1 mV)
