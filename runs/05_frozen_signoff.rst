@@ -73,8 +73,10 @@ What was estimated or left out:
 - Power activity comes from the workload run without cell delays, so
   glitch power is left out.
 - The DRC deck ran on 57 of the die's 285 windows of 10 um, which the
-  command draws at random. Runs of the DRC check alone with other seeds are
-  listed in the table of runs.
+  command draws at random. The DRC check alone was run again on the same
+  layout with seeds 2 to 6, 57 windows each, and passed every time (about
+  5 minutes a run). The windows that no seed drew were not checked, and
+  which windows they are was not looked up.
 - LVS traces the GDS's metal and vias to the cells' pins, since the kit has
   no LVS deck, and takes the SRAMs as black boxes.
 - The kit has no antenna rules, so the antenna check did not apply.
