@@ -61,7 +61,7 @@ ci-function:
 ci-layout: place floorplan-check ci-equiv ci-early ci-resets
 
 $(PLACED_NETLIST): $(FLOW_BUILD)/place.odb flow/write_netlist.tcl
-	NETLIST_DEF=$(FLOW_BUILD)/place.def NETLIST_OUT=$@ $(OPENROAD) flow/write_netlist.tcl > $@.log 2>&1 \
+	NETLIST_DEF=$(FLOW_BUILD)/place.def NETLIST_OUT=$@ $(PNR) flow/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; exit 1; }
 
 ci-equiv: $(PLACED_NETLIST)

@@ -1,6 +1,7 @@
 CHECK_BUILD ?= build/checks
 CHECK_THREADS ?= 2
-OPENROAD ?= openroad -exit -no_splash
+# the router's Tcl shell, which tools/tools.mk names
+CHECK_SHELL ?= $(PNR)
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -64,7 +65,7 @@ check-xprop-bad: $(CHECK_RTL) checks/reset_xprop.sv
 # scan shift through every chain
 $(CHECK_BUILD)/scan/stitched.v: $(SCAN_DEF) checks/netlist_from_def.tcl
 	mkdir -p $(@D)
-	CHECK_DEF=$< CHECK_NETLIST=$@ $(OPENROAD) checks/netlist_from_def.tcl > $(@D)/stitched.log 2>&1 \
+	CHECK_DEF=$< CHECK_NETLIST=$@ $(CHECK_SHELL) checks/netlist_from_def.tcl > $(@D)/stitched.log 2>&1 \
 	  || { tail -n 20 $(@D)/stitched.log; exit 1; }
 
 check-scan: $(SCAN_NETLIST) $(SCAN_REPORT) checks/scan_chains.py checks/scan_shift.sv
@@ -88,7 +89,7 @@ check-targets: $(TARGETS_DEF) $(TARGETS_NETLISTS) $(TARGETS_SPEF) $(TARGETS_SDC)
 	TARGETS_DEF=$(TARGETS_DEF) TARGETS_SPEF="$(TARGETS_SPEF)" TARGETS_SDC=$(TARGETS_SDC) \
 	TARGETS_NETLISTS="$(TARGETS_NETLISTS)" TARGETS_HOLD_PATTERN='$(TARGETS_HOLD_PATTERN)' \
 	TARGETS_THREADS=$(CHECK_THREADS) \
-	  $(OPENROAD) checks/targets.tcl > $(CHECK_BUILD)/targets/targets.log 2>&1 \
+	  $(CHECK_SHELL) checks/targets.tcl > $(CHECK_BUILD)/targets/targets.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|targets:|Error)' $(CHECK_BUILD)/targets/targets.log; exit 1; }
 	grep -E '^(layout|parasitics|clocks):|^(PASS|FAIL) |^targets:' $(CHECK_BUILD)/targets/targets.log
 	grep -q '^targets: PASS' $(CHECK_BUILD)/targets/targets.log
@@ -108,7 +109,7 @@ check-resets: $(RESET_NETLIST) $(RESET_SDC) checks/reset_alignment.tcl
 	mkdir -p $(CHECK_BUILD)/resets
 	RESET_NETLIST=$(RESET_NETLIST) RESET_TOP=$(RESET_TOP) RESET_SDC=$(RESET_SDC) \
 	RESET_PORTS="$(RESET_PORTS)" RESET_THREADS=$(CHECK_THREADS) \
-	  $(OPENROAD) checks/reset_alignment.tcl > $(CHECK_BUILD)/resets/resets.log 2>&1 \
+	  $(CHECK_SHELL) checks/reset_alignment.tcl > $(CHECK_BUILD)/resets/resets.log 2>&1 \
 	  || { grep -E '^(netlist|asynchronous|endpoints|  |FAIL|resets:|Error)' $(CHECK_BUILD)/resets/resets.log; exit 1; }
 	grep -E '^(netlist|asynchronous|endpoints|  |resets:)' $(CHECK_BUILD)/resets/resets.log
 	grep -q '^resets: PASS' $(CHECK_BUILD)/resets/resets.log

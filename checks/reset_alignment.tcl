@@ -38,7 +38,7 @@ foreach {port clock} $reset_ports {
 # STA leaves the set and clear arcs out by default. With them in, a path
 # from a raw reset or from another clock runs through an asynchronously
 # cleared stage to whatever its output reaches within the cycle.
-sta::set_preset_clr_arcs_enabled 1
+set sta_preset_clear_arcs_enabled 1
 
 # asynchronous stages
 set async_pins {}

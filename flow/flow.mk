@@ -8,6 +8,7 @@ FLOW_SHIFT_SDC ?= constraints/lane_aggregator_shift.sdc
 FLOW_THREADS ?= $(or $(TOOL_THREADS),4)
 FLOW_PICTURE_WIDTH ?= 400
 LAYOUT_DIR ?= build/layout
+# pictures only, because the router accepts save_image and draws nothing
 OPENROAD ?= openroad -exit -no_splash
 KLAYOUT ?= klayout
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS
@@ -85,16 +86,16 @@ doc/layout.png: $(LAYOUT_DIR)/lane_aggregator.def $(FLOW_DIR)/picture.tcl
 # floorplan and scan check
 floorplan-check: $(FLOW_BUILD)/place.odb
 	CHECK_DEF=$(FLOW_BUILD)/floorplan.def CHECK_STAGE=floorplan \
-	  $(OPENROAD) $(CHECKS_DIR)/floorplan_check.tcl
+	  $(PNR) $(CHECKS_DIR)/floorplan_check.tcl
 	CHECK_DEF=$(FLOW_BUILD)/place.def CHECK_STAGE=place \
-	  $(OPENROAD) $(CHECKS_DIR)/floorplan_check.tcl
+	  $(PNR) $(CHECKS_DIR)/floorplan_check.tcl
 
 # the check must fail on a mirrored bank 1 macro
 floorplan-check-bad: $(FLOW_BUILD)/place.odb
 	sed -E '/u_bank1_lo\.u_macro fakeram/ s/ N ;/ FN ;/' $(FLOW_BUILD)/place.def \
 	  > $(FLOW_BUILD)/place_bad.def
 	! CHECK_DEF=$(FLOW_BUILD)/place_bad.def CHECK_STAGE=place \
-	  $(OPENROAD) $(CHECKS_DIR)/floorplan_check.tcl
+	  $(PNR) $(CHECKS_DIR)/floorplan_check.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
