@@ -50,7 +50,11 @@ coverage                   99.3% of lines, 99.1% of branches
 mutants                    100% over all, 90% in control logic
 =========================  =========================================
 
-The own checks passed on the same layout (lines from the run's log)::
+The own checks passed on the same layout. They ran in OpenROAD within
+``make signoff``, and were run again with ``make signoff-own`` at 6f00556,
+after they moved to the router's Tcl shell, on the same build. The verdicts
+were the same, and the router's timing read the worst slip-loop path 2.0 ps
+lower (98.2 against 100.2 ps). Lines from the second run's log::
 
     reset_xprop: PASS, 946 samples, no unknown control output
     scan_shift: PASS, every chain delivered its pattern
@@ -59,7 +63,7 @@ The own checks passed on the same layout (lines from the run's log)::
     PASS  layout: macros in all                                             18                                    <= 24
     PASS  layout: fakeram_256x128                                           0                                     = 0
     PASS  build/synth/lane_aggregator.v: any mention of fakeram_256x128     0                                     = 0
-    PASS  lane 2 slip loop, avail to lock counters                          100.2 ps slack                        >= 0 ps
+    PASS  lane 2 slip loop, avail to lock counters                          98.2 ps slack                         >= 0 ps
     PASS  read decision to head queue entry, asserted on every read: 4 cycles (<= 4)
     resets: PASS
 
