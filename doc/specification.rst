@@ -401,14 +401,15 @@ and a clock gate's enable could change inside its setup window. At power-up
 the raw reset must be held across at least three edges of its clock, because
 the two stages without reset start unknown.
 
-Core reset alone (``core_rst_n`` low):
+Core reset alone (``core_rst_n`` low), from the edge at which the core's
+synchronized reset asserts:
 
 - the lanes' valid inputs are ignored, ``row_valid``, ``st_lane_lock`` and
   ``st_aligned`` are low, and all core registers return to their reset values;
 - an APB transfer that overlaps it completes with ``apb_pslverr`` and has no
   effect (the interface reference gives the exact rule), and a transfer that
-  starts while it is asserted completes in its first access cycle with
-  ``apb_pslverr``;
+  starts while the slice sees the core-reset flag set completes in its first
+  access cycle with ``apb_pslverr``;
 - after it ends, every lane hunts for lock and the controller realigns.
 
 APB reset alone (``apb_presetn`` low):
