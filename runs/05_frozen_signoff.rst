@@ -84,3 +84,12 @@ What was estimated or left out:
 - LVS traces the GDS's metal and vias to the cells' pins, since the kit has
   no LVS deck, and takes the SRAMs as black boxes.
 - The kit has no antenna rules, so the antenna check did not apply.
+
+Repeat at 26daa96
+-----------------
+
+``make signoff`` was run again from a clean checkout of 26daa96, after the
+own checks had moved to the router and the specification's reset text had
+been clarified. It took 27 minutes and gave SIGNOFF PASS with 29 checks, and
+every figure of its report equal to those above. The own checks passed in
+the router's shell with the figures quoted above.

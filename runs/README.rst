@@ -18,6 +18,7 @@ run  what                        commit   stage        WNS     TNS    hold   ove
 04   reset alignment, flow       8b88c0f  routed       +78.2   0      +5.4   0         0       5,712
 05   whole sign-off, RTL freeze  dcd8ca6  sign-off     +87.0   0      +4.6   0         0       5,712
 05   DRC alone, seeds 2 to 6     dcd8ca6  sign-off     n/a     n/a    n/a    n/a       0       5,712
+05   whole sign-off, repeat      26daa96  sign-off     +87.0   0      +4.6   0         0       5,712
 ===  ==========================  =======  ===========  ======  =====  =====  ========  ======  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Cell area
