@@ -1,8 +1,9 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 cells as placed, held at twice that
-cells = 100000
+# planned at about 50,000 cells, corrected at the first synthesis to about
+# 32,000 as placed with the crossbar at its full width of 3; held at twice that
+cells = 64000
 
 [limits]
 ir_drop_pct = 2.0
@@ -75,6 +76,13 @@ load_ff = 10.0
 figure = "bench_row_gbps"
 min = 120.0
 
+# the crossbar takes one row a cycle at its width of 3 (3 x 136 Gbps)
 [[goal]]
 figure = "bench_drain_gbps"
-min = 272.0
+min = 400.0
+
+# outline fixed at RTL freeze: 146.286 x 189.540 um from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 27700.0
+max = 27728.0
