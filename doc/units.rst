@@ -9,8 +9,9 @@ indexed 0 to 2, and a per-lane bus is packed with lane 0 in its low bits.
 lane_front_end
 --------------
 
-One per lane, parameter ``LANE``. Holds the input register, window, lock and
-slip logic and the descrambler.
+One per lane. Holds the input register, window, lock and slip logic and the
+descrambler. The input word, the window, the block register, the descrambler
+history and the output block each have a clock gate of their own.
 
 =====================  ===  =====  ============================================
 port                   dir  width  function

@@ -117,9 +117,7 @@ module lane_aggregator #(
   assign rx_valid   = {rx_lane2_valid, rx_lane1_valid, rx_lane0_valid};
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
-    lane_front_end #(
-      .LANE (lane)
-    ) u_front_end (
+    lane_front_end u_front_end (
       .clk              (core_clk),
       .rst_n            (core_rst_sync_n),
       .scan_en          (scan_en),

@@ -1,12 +1,7 @@
-module lane_front_end #(
-  parameter int LANE = 0
-) (
+module lane_front_end (
   input  logic         clk,
   input  logic         rst_n,
-  // only lane 2 has a clock gate
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         active,
   input  logic         restart,
   input  logic         rx_valid,
@@ -25,24 +20,12 @@ module lane_front_end #(
   // a block never starts below this window bit, so the bits under it are not kept
   localparam int WINDOW_LOW = 61;
 
-  // lane clock
-  logic lane_clk;
-
-  if (LANE == 2) begin : g_lane_gate
-    clock_gate u_lane_gate (
-      .clk       (clk),
-      .enable    (active | restart),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (lane_clk)
-    );
-  end else begin : g_lane_clock
-    assign lane_clk = clk;
-  end
-
   // input register
+  // the word is taken only with its valid, which at line rate leaves about
+  // two cycles in five idle, and never on an inactive lane
   logic        word_valid;
   logic [63:0] word_data;
+  logic        word_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,14 +35,31 @@ module lane_front_end #(
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (rx_valid & active),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word_data <= rx_data;
   end
 
   // window
   logic [255:WINDOW_LOW] window;
+  logic                  window_clk;
 
-  always_ff @(posedge lane_clk) begin
+  clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (word_valid),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (word_valid) begin
       window <= {word_data, window[255:WINDOW_LOW+64]};
     end
@@ -235,7 +235,19 @@ module lane_front_end #(
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  // the gate's enable comes from the avail register and the lane controls,
+  // outside the slip loop
+  logic raw_clk;
+
+  clock_gate u_raw_gate (
+    .clk       (clk),
+    .enable    (header_counted),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
     if (header_counted) begin
       raw_block <= block_shifted;
     end
@@ -253,7 +265,17 @@ module lane_front_end #(
     assign descrambled[bit_index] = scrambled[bit_index+58] ^ scrambled[bit_index+19] ^ scrambled[bit_index];
   end
 
-  always_ff @(posedge lane_clk) begin
+  logic history_clk;
+
+  clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (raw_valid | restart),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     if (!rst_n || restart) begin
       history <= '0;
     end else if (raw_valid && active) begin
@@ -272,7 +294,17 @@ module lane_front_end #(
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk       (clk),
+    .enable    (raw_pass),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (raw_pass) begin
       block_data <= {descrambled, raw_block[3:0]};
     end
