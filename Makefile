@@ -79,8 +79,17 @@ signoff: layout views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lane_aggregator
 	$(MAKE) --no-print-directory signoff-own
 
-signoff-own: check-xprop check-scan check-targets
-	$(MAKE) --no-print-directory check-resets RESET_NETLIST=build/layout/lane_aggregator.v
+# the scan, reset-from-unknown and reset checks read the final routed netlist
+FINAL_DEF := build/layout/lane_aggregator.def
+FINAL_NETLIST := build/layout/lane_aggregator.v
+
+signoff-own: check-targets
+	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(FINAL_NETLIST) CHECK_BUILD=build/checks/final
+	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DEF) CHECK_BUILD=build/checks/final
+	$(MAKE) --no-print-directory check-resets RESET_NETLIST=$(FINAL_NETLIST) CHECK_BUILD=build/checks/final
 
 # the read path check reads the workload run's log
 check-targets: $(SIM_DIR)/workload.log
+
+# reports for the documents
+include flow/gating.mk
