@@ -110,3 +110,9 @@ max = 144.126
 figure = "core_height_um"
 min = 187.38
 max = 187.38
+
+# hold margin left for flat timing at the top level, which reads hold inside
+# a block 4 to 6 ps worse than the block alone
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
