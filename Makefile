@@ -93,3 +93,4 @@ check-targets: $(SIM_DIR)/workload.log
 
 # reports for the documents
 include flow/gating.mk
+include flow/reports.mk

@@ -26,6 +26,42 @@ None of these files is committed. They are rebuilt from the repository by
 ``make views``. The timing views leave out the path exceptions that name
 inner pins, so they can be slightly tighter than the block.
 
+Orientation
+-----------
+
+Both copies come from one GDS and one LEF, so they differ only in where and
+how they are placed. Four orientations keep the block's rows horizontal and
+are allowed: N, FS, FN and S (R0, MX, MY and R180). A quarter turn would lay
+every wire of the block across the preferred direction of its layer.
+
+The PHY needs lanes 0 to 2 on the west edge in that order from south to north,
+and only N gives it. A copy whose PHY lies to its west is therefore placed in
+N. In the table the lanes are ``rx_lane0_*`` to ``rx_lane2_*``, the rows
+``row_*``, APB and status ``apb_*`` and ``st_*`` with ``apb_pclk`` and
+``apb_presetn``, and clock, reset and scan ``core_clk``, ``core_rst_n`` and
+``scan_*``.
+
+===========  =========  =========  ==================  ==================  =====================
+orientation  west edge  east edge  south edge          north edge          lanes 0 to 2, south
+                                                                           to north
+===========  =========  =========  ==================  ==================  =====================
+N (R0)       lanes      rows       APB and status      clock, reset, scan  0, 1, 2, kept
+FS (MX)      lanes      rows       clock, reset, scan  APB and status      2, 1, 0, mirrored
+FN (MY)      rows       lanes      APB and status      clock, reset, scan  0, 1, 2, on the east
+                                                                           edge
+S (R180)     rows       lanes      clock, reset, scan  APB and status      2, 1, 0, on the east
+                                                                           edge
+===========  =========  =========  ==================  ==================  =====================
+
+In N the pins of lane 0 lie from y = 54.0 to 70.1 um, those of lane 1 from
+114.5 to 128.4 um and those of lane 2 from 172.8 to 186.2 um, with the data
+bits in rising order from south to north and the valid pin between bits 31
+and 32. The mirrored orientations (FS and S) take y to 189.54 um - y, so lane 2
+comes southmost, at 3.3 to 16.8 um, and the bits of each lane fall from south
+to north. FN and S take x to 146.286 um - x, which moves the supply straps as
+well (section "Supply pins and IR drop"). FN keeps the lane order, on the east
+edge, for a copy whose PHY lies to its east.
+
 Clocks
 ------
 
@@ -54,6 +90,31 @@ reset must be held across at least three of its edges. Either reset may be
 applied alone. The specification's section "Resets" gives what
 each does to the other domain.
 
+Keeping the copies apart
+------------------------
+
+Each copy has its own ``core_clk``, ``apb_pclk``, ``core_rst_n``,
+``apb_presetn`` and scan ports, and synchronizes each reset inside on the
+clock of its domain. No signal passes between the copies, so their clocks
+need no phase relation to each other. They may come from one source, each
+copy on its own branch of the router's tree with the latency that its Liberty
+view gives. The pins take raw resets, which need no synchronizer in front of
+them.
+
+The integrator must not:
+
+- join a reset pin of one copy to the other copy's. Each copy's
+  ``core_rst_n`` and ``apb_presetn`` come from the reset of its own port, so
+  that a reset of one port leaves the other running.
+- hold ``scan_mode`` high outside test. It bypasses the reset synchronizers,
+  and a raw reset then reaches the registers at any point of the cycle.
+- put the ``scan_out`` bits of both copies on one net, or, where the chains
+  of the two copies are joined for test, join a chain on ``apb_pclk`` (chain
+  7) to one on ``core_clk`` (chains 0 to 6). No chain may mix the two clocks.
+
+``scan_en`` and ``scan_mode`` of both copies may be driven by the same test
+controls.
+
 Port timing
 -----------
 
@@ -74,8 +135,30 @@ ports                              edge         outside the block
 ``scan_*``                         north        4.0 ns each way in shift
 =================================  ===========  =============================
 
-Lane 0's pins are the southmost of the west edge and lane 2's the northmost,
-in the order of the PHY. Each lane's valid pin lies beside its data pins.
+In N, lane 0's pins are the southmost of the west edge and lane 2's the
+northmost, in the order of the PHY. Each lane's valid pin lies beside its data
+pins.
+
+Hold margin
+-----------
+
+Flat timing at a top level reads hold inside a block 4 to 6 ps worse than the
+block alone, so the block is to leave at least 10 ps of hold slack at the fast
+corner at every endpoint, its ports included. The worst hold path of the last
+whole sign-off run starts at a port:
+
+==========================  ======================================================
+item                        value
+==========================  ======================================================
+target                      at least 10 ps at FF, every endpoint and port
+worst hold slack            +4.6 ps at FF in ``func``, from ``apb_paddr[3]`` to
+                            the register slice's held address register
+                            (``u_register_slice.request_address[3]``)
+run                         whole sign-off at commit dcd8ca6 (run 05)
+==========================  ======================================================
+
+The port paths are timed with no minimum delay outside the block, so the
+router's own delay up to a pin adds to their slack.
 
 Test
 ----
@@ -85,9 +168,37 @@ block's eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, chain 7
 on ``apb_pclk`` and chains 0 to 6 on ``core_clk``. Every chain inverts at each
 stage, because the kit's scan flip-flop has only an inverted output.
 
-Power
------
+Supply pins and IR drop
+-----------------------
 
-The supply pins are on M9. Signals use M1 to M7, and M8 and M9 carry power.
-The block's static IR drop is held to the specification's 2% per rail when fed
-from its own M9 pins, and the drop of the router's grid adds to it.
+The block is fed through its supply pins on M9 alone. Signals are routed on
+M2 to M7, and M8 and M9 carry only power. The pins are the block's M9 straps,
+each 1.6 um wide and running north to south from y = 1.071 to 188.469 um.
+VDD and VSS alternate 10.8 um apart, so each net repeats at a pitch of 21.6 um.
+
+=====  =====  ==========  ======  =======  ===================================
+net    layer  direction   width   pitch    strap centres in N
+=====  =====  ==========  ======  =======  ===================================
+VSS    M9     vertical    1.6 um  21.6 um  x = 6.48 + 21.6 k um, k = 0 to 6
+VDD    M9     vertical    1.6 um  21.6 um  x = 17.28 + 21.6 k um, k = 0 to 5
+=====  =====  ==========  ======  =======  ===================================
+
+In FN and S the centres lie at 146.286 um - x. The grid below the pins is
+given in the Floorplan document.
+
+The static IR drop is limited to 2% on each rail, and the limit is shared
+between the block and the router. The block's own drop, analysed with ideal
+supplies at its M9 pins, is that of the last whole sign-off run (run 05, at
+commit dcd8ca6). The router's grid may add at most the rest, up to each
+copy's pins:
+
+=====  ==================  =====  =================================
+rail   drop in the block   limit  left for the router's grid
+=====  ==================  =====  =================================
+VDD    1.64% (11.5 mV)     2%     0.36% (2.5 mV)
+VSS    1.58% (11.1 mV)     2%     0.42% (2.9 mV)
+=====  ==================  =====  =================================
+
+Each copy draws 79.0 mW in the workload window of that run, of which the
+macros draw 66.2 mW. The drop and the power rest on the macros' typical-only
+models and are estimates.

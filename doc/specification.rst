@@ -453,10 +453,57 @@ Clock gating
 ------------
 
 Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, with their
-test enable on ``scan_en``. Gating covers an idle lane (lane 2 in two-lane
-mode), the FIFO data registers, the head queues, the crossbar's take and output
-registers, and the counters. The SRAM clocks are never gated (``ce_in`` is the
-access enable), so the macros' Liberty power holds.
+test enable on ``scan_en``. Each wide register bank has its own gate, opened
+by the bank's load enable: in every lane front end the input word, the window,
+the block register, the descrambler history and the output block, then the
+FIFO's write, bank write-data and capture registers, the head queues, the
+crossbar's take, carry and output registers, and the counters. An idle lane
+(lane 2 in two-lane mode) opens none of its front-end gates. The SRAM clocks are
+never gated (``ce_in`` is the access enable), so the macros' Liberty power
+holds.
+
+The share of registers behind a gate is measured on the routed layout, and
+each gate's enable duty in the workload run's power window (3,000 cycles of
+three lanes at line rate), by ``make report-gating``. The figures below are
+from the layout and run of the release (runs table).
+
+=====================  =========  =====  ===================================
+unit                   registers  gated  ungated registers
+=====================  =========  =====  ===================================
+lane front end (each)  639        581    lock and slip state, thresholds,
+                                         valid and event flags
+FIFO (each)            738        637    pointers, counts, macro address
+                                         and control
+head queues            3,798      3,768  ring indices and counts
+crossbar               1,153      1,116  take plan and slot state
+control registers      332        256    configuration and status
+alignment controller   149        0      control only, 10 bits or fewer a
+                                         register
+register slice         75         0      see below
+reset synchronizers    12         0      never gated
+whole block            9,650      8,794  91.1% gated
+=====================  =========  =====  ===================================
+
+=====================================  ==========  ====================
+bank, each lane                        bits        enable duty
+=====================================  ==========  ====================
+front end: input word                  64          60.7%
+front end: window                      195         60.7%
+front end: block register              132         29.4%
+front end: descrambler history         58          29.4%
+front end: output block                132         29.4%
+FIFO: write register                   160         28.2%
+FIFO: bank write data (two banks)      2 x 160     28.2%
+FIFO: capture register                 160         28.3%
+=====================================  ==========  ====================
+
+Before the front-end gates were added, the input word and window of lanes 0
+and 1 and the other front-end banks of every active lane took every core edge.
+One bank of 32 bits or more stays on an ungated clock: the register slice's
+``apb_prdata`` (32 bits on ``apb_pclk``), whose load enable is high in 0% of
+the power window's 282 APB cycles. It is left ungated because its 32 flops on
+the 100 MHz clock draw about 3 uW at their clock pins (about 1 fJ a cycle each
+in the typical Liberty), under a ten-thousandth of the block's power.
 
 Sizes and margins
 -----------------
@@ -488,3 +535,80 @@ buffers, leaving the address path about 780 ps.
 Outline. The core is sized at the first synthesis from 56% utilization,
 macros included, at 1.3 high to 1 wide. The floorplan document gives the
 figures.
+
+Cells. The plan put the block at about 50,000 cells. The first synthesis at
+the crossbar's full width of 3 gave 27,579 cells (Runs, run 01), and the
+frozen RTL gives 27,338 cells synthesized and 31,542 as placed (Runs, run 05).
+The design is complete at that size, with every unit, all 18 macros and the
+full FIFO depth, so the planned size is corrected to about 32,000 cells as
+placed. The sign-off limit holds the block at 64,000 cells, twice that figure.
+
+Cells by unit
+-------------
+
+The table gives the cells, registers and cell area of each unit in the routed
+layout of commit f77b56a, as written by ``make report-units``. Areas are those
+of the cells' LEF outlines.
+
+========================================  =======  =========  ==========
+unit                                        cells  registers  area (um2)
+========================================  =======  =========  ==========
+lane 0 front end                            2,808        639       428.6
+lane 1 front end                            2,792        639       425.2
+lane 2 front end                            2,867        639       429.1
+lane 0 FIFO                                 1,946        738       310.9
+lane 1 FIFO                                 1,935        738       308.8
+lane 2 FIFO                                 1,978        738       313.1
+alignment controller                          757        149       107.1
+crossbar                                    3,734      1,153       567.4
+head queues                                 6,411      3,798     1,425.6
+register slice                                266         75        38.0
+control registers                           1,749        332       244.5
+reset synchronizers                            27         12         4.9
+scan enable tree and scan output gates        496          0        63.8
+scan flip-flops, area over plain flops          0          0       704.0
+clock tree buffers and delay cells            632          0        94.7
+timing repair buffers                       1,669          0       142.7
+hold buffers                                  785          0        54.7
+port buffers                                  690          0        48.5
+standard cells                             31,542      9,650     5,711.7
+SRAM macros                                    18          0    10,533.6
+taps and end caps                           5,111          0       149.0
+fill                                       20,011          0       416.6
+decap                                      35,550          0     7,874.3
+every instance                             92,232      9,650    24,685.3
+========================================  =======  =========  ==========
+
+Registers, clock gates and the reset synchronizers' tie cells keep their RTL
+names and are counted in the unit that the name gives. The synthesized logic
+cells carry no unit in their names. Each is counted with the unit of the
+nearest registers, macros or clock gates that its output reaches, through
+other logic and the flow's buffers, and with the unit of most of them where
+they belong to several. Logic that one unit computes for the registers of
+another, such as the controller's take and pop decisions, which load
+registers of the crossbar and the head queues, can therefore count with the
+other unit. The 405 inverters that drive output buffers reach no register
+and count with the unit of the register that drives them.
+
+Registers are the flip-flops, and the 59 clock gates count as cells only. A
+FIFO's row holds its logic and registers, and its six macros are counted
+with the SRAM macros. A scan flip-flop counts in its unit at the area of the
+plain flip-flop of the same clock edge, drive and threshold, and the
+difference is given as the area of the scan flip-flops over plain flops. The
+flow's own cells are found by the names its steps give them:
+
+========================================  ===========================================
+row                                       instance names
+========================================  ===========================================
+scan enable tree and scan output gates    ``scan_en_tree_*``, ``scan_out_gate_*``
+clock tree buffers and delay cells        ``clkbuf_*``, ``macro_clock_*``,
+                                          ``apb_clock_delay_*``
+timing repair buffers                     ``rebuffer*``, ``load_slew*``
+hold buffers                              ``hold*``
+port buffers                              ``input*``, ``output*``, ``*_port_buffer``
+taps and end caps, fill, decap            by master: ``TAPCELL``, ``FILLER``,
+                                          ``DECAP``
+========================================  ===========================================
+
+The report fails on a cell that matches no row or more than one, and on a
+logic cell that reaches no unit.
