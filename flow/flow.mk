@@ -24,13 +24,14 @@ define flow_stage
 	  || { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan scan-swap place cts route layout layout-picture doc-picture floorplan-check floorplan-check-bad flow-clean
+.PHONY: floorplan scan-swap place cts route eco layout layout-picture doc-picture floorplan-check floorplan-check-bad flow-clean
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan-swap: $(FLOW_BUILD)/scan.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 layout: $(LAYOUT_DIR)/lane_aggregator.gds
 layout-picture: $(FLOW_BUILD)/place.png
 doc-picture: doc/layout.png
@@ -56,12 +57,18 @@ $(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb $(FLOW_COMMON) $(FLOW_DI
 $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sha
 	$(call flow_stage,route)
 
-# routed layout for sign-off, with its netlist and parasitics
-$(LAYOUT_DIR)/lane_aggregator.def: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb
+
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl))
+$(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sha
+	$(call flow_stage,eco)
+
+# layout after the ECO, for sign-off, with its netlist and parasitics
+$(LAYOUT_DIR)/lane_aggregator.def: $(FLOW_BUILD)/eco.odb
 	mkdir -p $(LAYOUT_DIR)
-	cp $(FLOW_BUILD)/route.def $@
-	cp $(FLOW_BUILD)/route.v $(LAYOUT_DIR)/lane_aggregator.v
-	cp $(FLOW_BUILD)/route.spef $(LAYOUT_DIR)/lane_aggregator.spef
+	cp $(FLOW_BUILD)/eco.def $@
+	cp $(FLOW_BUILD)/eco.v $(LAYOUT_DIR)/lane_aggregator.v
+	cp $(FLOW_BUILD)/eco.spef $(LAYOUT_DIR)/lane_aggregator.spef
 
 $(LAYOUT_DIR)/lane_aggregator.v $(LAYOUT_DIR)/lane_aggregator.spef: $(LAYOUT_DIR)/lane_aggregator.def
 

@@ -108,3 +108,13 @@ set clock_layers M4-M7
 set top_routing_layer M7
 set route_adjustment 0.25
 set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# eco
+# the route stage repaired hold to 10 ps on global routes and sign-off read
+# 4.6 ps at the fast corner, so detailed routing and extraction took 5.4 ps
+# back. The ECO aims for the 10 ps that the block must leave plus that loss,
+# rounded up, and fails below the 10 ps on its own extraction.
+set eco_setup_margin $setup_margin
+set eco_hold_margin 16
+set eco_hold_floor 10
+set eco_hold_area_limit 0.10
