@@ -83,7 +83,7 @@ signoff: layout views
 FINAL_DEF := build/layout/lane_aggregator.def
 FINAL_NETLIST := build/layout/lane_aggregator.v
 
-signoff-own: check-targets
+signoff-own: check-targets check-views check-handoff-sdc
 	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(FINAL_NETLIST) CHECK_BUILD=build/checks/final
 	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DEF) CHECK_BUILD=build/checks/final
 	$(MAKE) --no-print-directory check-resets RESET_NETLIST=$(FINAL_NETLIST) CHECK_BUILD=build/checks/final

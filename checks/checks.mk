@@ -122,3 +122,5 @@ check-resets-bad: tests/cases/reset_unaligned.v tests/cases/reset_unaligned.sdc
 	  RESET_SDC=tests/cases/reset_unaligned.sdc RESET_PORTS="raw_rst_n clk"
 	grep '^FAIL u_register/D' $(CHECK_BUILD)/resets_bad/resets/resets.log
 	grep '^FAIL u_gate/ENA' $(CHECK_BUILD)/resets_bad/resets/resets.log
+
+include $(dir $(lastword $(MAKEFILE_LIST)))views.mk

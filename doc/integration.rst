@@ -19,7 +19,8 @@ Liberty                one timing view per corner (slow, typical, fast), each
                        constraints without their input driving cells
 netlist                the routed netlist
 SPEF                   extracted from the routed layout
-SDC                    the constraints of both modes, from constraints/
+SDC                    the constraints of both modes with the port budgets
+                       written out (section "Hand-off constraints")
 =====================  ======================================================
 
 None of these files is committed. They are rebuilt from the repository by
@@ -159,6 +160,72 @@ run                         whole sign-off at commit dcd8ca6 (run 05)
 
 The port paths are timed with no minimum delay outside the block, so the
 router's own delay up to a pin adds to their slack.
+
+Hand-off constraints
+--------------------
+
+The views contain one SDC for each mode, ``lane_aggregator_func.sdc`` and
+``lane_aggregator_shift.sdc``. Each holds the block's own constraints of that
+mode in full: clocks, uncertainty, derates, case analysis, every path
+exception, the driving cell and load of every port, and the port delays. They
+read in a plain STA session, OpenROAD's ``sta`` or the router's shell, without
+the sign-off command's helper that the block's own constraints source.
+
+The port budgets count from the mean arrival of each clock at the block's
+registers. In the hand-off SDC each port delay is the budget of the Port
+timing table, as a number against its clock, with ``-reference_pin`` at one
+register whose clock arrival stands for that mean. On the layout after the
+post-route ECO the figures were:
+
+==========  ============  ============  ==============================================
+clock       mean arrival  mean arrival  reference register (clock pin)
+            at SS         at FF
+==========  ============  ============  ==============================================
+core_clk    252.3 ps      158.2 ps      ``u_crossbar.g_queue[1].u_queue.g_entry[4].``
+                                        ``entry_data[130]$_DFF_P_``
+apb_pclk    265.1 ps      147.8 ps      ``u_register_slice.request_wdata[3]$_DFFE_PP_``
+==========  ============  ============  ==============================================
+
+The head of each SDC repeats these figures for the layout it was written
+from.
+
+``make views`` produces the SDCs from the block's own constraints. Each mode
+is read on the routed layout and its SPEF with propagated clocks, once at the
+slow and once at the fast corner, each in a session of its own as sign-off
+reads it. In each session the helper picks the register nearest the mean at
+that corner, and the timer's ``write_sdc`` writes the constraints with the
+port delays as numbers and that register as their reference. The two files
+must agree in everything but the register.
+
+Sign-off's register differs by corner, and the credit for the clock path that
+a port path shares with it follows that register's branch of the tree. No one
+register therefore gives sign-off's port slacks at both corners. The SDC names
+the register that sign-off takes at the fast corner, where the worst hold and
+setup paths start or end at ports. At the slow corner the worst paths lie
+inside the block. Read with the routed netlist and SPEF, the hand-off SDC gives
+the worst slacks of the block's own constraints:
+
+=====  ======  ==============  ==============  =============  =============
+mode   corner  setup, own      setup,          hold, own      hold,
+                               hand-off                       hand-off
+=====  ======  ==============  ==============  =============  =============
+func   SS      67.859 ps       67.859 ps       32.872 ps      32.872 ps
+func   FF      317.187 ps      317.187 ps      14.699 ps      14.699 ps
+shift  SS      233.764 ps      233.764 ps      32.872 ps      32.872 ps
+shift  FF      806.681 ps      806.681 ps      14.699 ps      14.699 ps
+=====  ======  ==============  ==============  =============  =============
+
+At the slow corner the port paths themselves differ from sign-off's. The
+worst setup to an output is 10.4 ps lower and the worst hold at an output
+10.5 ps higher, and the inputs differ by up to 1.4 ps. Port timing at the slow
+corner must therefore be read with sign-off's slow-corner register as
+reference, which on this layout was
+``g_lane[0].u_front_end.block_data[97]$_DFFE_PP_`` for ``core_clk`` and
+``u_register_slice.request_address[4]$_DFFE_PP_`` for ``apb_pclk``. At the
+fast corner the figures are sign-off's.
+
+The Liberty views are written from the functional hand-off SDC without its
+driving cells.
 
 Test
 ----

@@ -110,13 +110,38 @@ flow-clean:
 # hand-off views, one corner a session
 VIEW_DIR ?= build/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_DEF ?= $(LAYOUT_DIR)/lane_aggregator.def
+VIEW_SPEF ?= $(LAYOUT_DIR)/lane_aggregator.spef
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+mode_sdc = $(if $(filter shift,$(1)),$(FLOW_SHIFT_SDC),$(FLOW_SDC))
 
 .PHONY: views
-views: $(VIEW_CORNERS:%=$(VIEW_DIR)/lane_aggregator_%.lib) $(LAYOUT_DIR)/lane_aggregator.gds
-	cp $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(LAYOUT_DIR)/lane_aggregator.v $(LAYOUT_DIR)/lane_aggregator.spef $(VIEW_DIR)/
+views: $(VIEW_CORNERS:%=$(VIEW_DIR)/lane_aggregator_%.lib) $(VIEW_MODES:%=$(VIEW_DIR)/lane_aggregator_%.sdc) \
+    $(LAYOUT_DIR)/lane_aggregator.gds
+	cp $(LAYOUT_DIR)/lane_aggregator.v $(LAYOUT_DIR)/lane_aggregator.spef $(VIEW_DIR)/
 	cp $(LAYOUT_DIR)/lane_aggregator.gds $(VIEW_DIR)/
 
-$(VIEW_DIR)/lane_aggregator_%.lib: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/views.tcl $(FLOW_SDC)
+$(VIEW_DIR)/lane_aggregator_%.lib: $(VIEW_DEF) $(VIEW_SPEF) $(FLOW_DIR)/views.tcl $(VIEW_DIR)/lane_aggregator_func.sdc
 	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
-	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* $(PNR) $(FLOW_DIR)/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
+	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(VIEW_SPEF) \
+	VIEW_SDC=$(VIEW_DIR)/lane_aggregator_func.sdc \
+	  $(PNR) $(FLOW_DIR)/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
+# the constraints of each mode with the port budgets written out, read at the
+# slow and fast corners, one a session
+$(HANDOFF_DIR)/%.sdc: $(VIEW_DEF) $(VIEW_SPEF) $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	HANDOFF_SDC=$(call mode_sdc,$(word 1,$(subst _, ,$*))) VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(VIEW_SPEF) \
+	  $(PNR) $(FLOW_DIR)/handoff_sdc.tcl > $(FLOW_LOGS)/handoff_$*.log 2>&1 \
+	  || { tail -n 30 $(FLOW_LOGS)/handoff_$*.log; exit 1; }
+
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(mode)_slow.sdc $(HANDOFF_DIR)/$(mode)_fast.sdc)
+
+$(VIEW_DIR)/lane_aggregator_%.sdc: $(HANDOFF_DIR)/%_slow.sdc $(HANDOFF_DIR)/%_fast.sdc $(FLOW_DIR)/handoff_sdc.py
+	@mkdir -p $(VIEW_DIR)
+	python3 $(FLOW_DIR)/handoff_sdc.py --out $@ \
+	  --slow $(HANDOFF_DIR)/$*_slow.sdc $(HANDOFF_DIR)/$*_slow.arrivals \
+	  --fast $(HANDOFF_DIR)/$*_fast.sdc $(HANDOFF_DIR)/$*_fast.arrivals
