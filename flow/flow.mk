@@ -76,18 +76,20 @@ $(LAYOUT_DIR)/lane_aggregator.gds: $(LAYOUT_DIR)/lane_aggregator.def $(FLOW_DIR)
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd def_file=$< -rd gds_file=$@ \
 	  > $(FLOW_LOGS)/gds.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/gds.log; exit 1; }
 
+# the highlights and labels of the pictures need the GUI
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/picture.tcl
 	FLOW_PICTURE_DEF=$(FLOW_BUILD)/place.def FLOW_PICTURE=$@ \
 	FLOW_PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
+	  $(OPENROAD) -gui $(FLOW_DIR)/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
 
 # the README's picture, of the routed block
-doc/layout.png: $(LAYOUT_DIR)/lane_aggregator.def $(FLOW_DIR)/picture.tcl
+DOC_PICTURE_DEF ?= $(LAYOUT_DIR)/lane_aggregator.def
+doc/layout.png: $(DOC_PICTURE_DEF) $(FLOW_DIR)/picture.tcl
 	@mkdir -p $(FLOW_LOGS)
 	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ \
 	FLOW_PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(FLOW_LOGS)/doc_picture.log 2>&1 \
+	  $(OPENROAD) -gui $(FLOW_DIR)/picture.tcl > $(FLOW_LOGS)/doc_picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/doc_picture.log; exit 1; }
 
 # floorplan and scan check
