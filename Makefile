@@ -42,7 +42,7 @@ SIM_DIR := build/sim
 .PHONY: sim
 sim: $(BENCH_RUNS:%=$(SIM_DIR)/%.log)
 
-$(SIM_DIR)/%.log: $(SYNTH_RTL) tb/bench.f tb/lane_aggregator_tb.sv model/lane_aggregator_model.sv
+$(SIM_DIR)/%.log: $(SYNTH_RTL) tb/bench.f tb/lane_aggregator_tb.sv tb/macro_write_check.sv model/lane_aggregator_model.sv
 	mkdir -p $(SIM_DIR)
 	$(call simulate,tb/bench.f,lane_aggregator_tb) +test=$* > $@.part 2>&1 || { tail -n 20 $@.part; exit 1; }
 	grep -q '^BENCH PASS' $@.part || { tail -n 20 $@.part; exit 1; }
@@ -52,11 +52,15 @@ $(SIM_DIR)/%.log: $(SYNTH_RTL) tb/bench.f tb/lane_aggregator_tb.sv model/lane_ag
 CI_DIR := build/signoff/ci
 PLACED_NETLIST := $(FLOW_BUILD)/place.v
 
-.PHONY: test ci-function ci-layout ci-equiv ci-early ci-resets
-test: ci-function ci-layout
+.PHONY: test ci-function ci-sim ci-layout ci-equiv ci-early ci-resets
+test: ci-function ci-sim ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# the simulator's bench adds the macro write check, which the sign-off
+# command's bench cannot hold because it looks inside the design
+ci-sim: sim sim-bad-write-enable
 
 ci-layout: place floorplan-check ci-equiv ci-early ci-resets
 
@@ -93,4 +97,5 @@ check-targets: $(SIM_DIR)/workload.log
 
 # reports for the documents
 include flow/gating.mk
+include tb/bench.mk
 include flow/reports.mk

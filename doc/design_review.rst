@@ -96,7 +96,48 @@ R1    The asynchronously cleared         serious   Two stages without reset     
       high and part of ``row_data``
       cleared, or a request could rise
       over stale held address and data.
+L1    Hold at FF was +4.6 ps, on         serious   A post-route ECO stage pads     Sign-off goal ``hold_slack_ns``
+      ``apb_paddr[3]`` into the                    every end under 16 ps at both   of at least 10 ps, and the ECO
+      register slice. A top level that             corners and modes on extracted  stage's own floor of 10 ps on its
+      times the block flat reads hold              wires, and the block keeps at   extraction (runs, run 06).
+      inside it 4 to 6 ps worse, so                least 10 ps of hold.
+      the integrator had no margin.
+L2    The scan shift and                 moderate  ``make signoff`` runs both on   The own checks of run 06, on the
+      reset-from-unknown simulations               the final routed netlist.       netlist after the ECO.
+      read the placed and synthesized
+      netlists. The clock tree, hold
+      repair and ECO changed the
+      netlist after them.
+L3    The mutant that holds lane 2       moderate  The bench counts every macro    ``make sim-bad-write-enable``
+      bank 1's macro write enable at               write and checks it against     applies that mutant to a copy of
+      1 survived. It turns every read              the blocks that the FIFO        the RTL and passes only if the
+      of that bank into a write of                 accepted.                       bench fails on it.
+      stale data, which costs power
+      and corrupts data on a macro
+      that does not return the old
+      word during a write.
+L4    The input word and window of       moderate  Every front-end bank of 32      ``make report-gating`` (share and
+      lanes 0 and 1 ran on the                     bits or more has its own gate   duty, specification section
+      ungated clock, and the block                 on its load enable (RTL after   "Clock gating") and the power
+      registers of every lane were                 freeze).                        figure of run 06.
+      gated only while the lane was
+      idle, although two cycles in
+      five carry no word.
+L5    The planned size of about          minor     The plan is corrected to about  ``make report-units`` (cells by
+      50,000 cells did not match the               32,000 cells as placed, with    unit, specification section
+      first synthesis, and no table                a table by unit.                "Cells by unit").
+      showed each unit at full size.
+H1    The hand-off SDC sourced the       moderate  The hand-off SDC has the port   ``make check-handoff-sdc``, which
+      sign-off command's helper, so an             budgets as numbers against a    fails on a copy without the
+      integrator could not read it.                reference register.             reference register.
+H2    The hand-off views were not        moderate  A check of LEF, Liberty and     ``make check-views`` in ``make
+      checked above the block. A view              the withdrawn shape against     signoff``, and ``make
+      written with several corners                 the routed layout.              check-views-bad`` (a moved pin
+      loaded hides hold at the top.                                                and a two-corner fast view).
 ====  =================================  ========  ==============================  ==================================
+
+Rows L1 to L5 come from a reading of the signed-off RTL, constraints, flow and
+run records, and rows H1 and H2 from the same reading of the hand-off views.
 
 The run names above are those of the testbench's plusargs. A row whose run is
 not yet in place is listed as open in the README.

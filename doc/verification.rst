@@ -85,8 +85,8 @@ equivalence                 final netlist equal to the synthesized one and
 Surviving mutants
 -----------------
 
-Two mutants in control logic survive. Both were worked through against the
-specification and neither can change an output.
+Two mutants in control logic survived that run. Both were worked through
+against the specification and neither can change an output.
 
 - Lost reset of the FIFO capture register's valid bit
   (``g_lane[0].u_fifo.data_valid``). After a reset of two or more edges the
@@ -95,12 +95,20 @@ specification and neither can change an output.
   clears the bit. The only other effect is one extra load of ``fill_data``,
   which is used only with ``fill_valid``, and every ``fill_valid`` follows a
   fresh load.
-- Lane 2 bank 1 write-data clock gate enable stuck at 1, which turns each read
-  of that bank into a write of the stale write data to the entry being read.
-  The simulation models return the old word on such a cycle, so the read data
-  is right, and the overwritten entry has just been consumed and is always
-  written again before it is read. The argument rests on the macro returning
-  the old word during a write, which the kit's model does.
+
+The second held lane 2's bank 1 write-data clock gate enable at 1 in the logic
+of the registered macro write enable (``g_lane[2].u_fifo.macro_we[1]``). Each
+read of that bank then also writes stale data into the entry being read, which
+the simulation models hide by returning the old word. The simulator runs of
+the testbench now catch it. Probes bound into the SRAM macro models
+(``tb/macro_write_check.sv``) report every write, and each write must carry
+the entry that the reference model committed to that lane and bank one cycle
+earlier, at that entry's address and on all three macros of the bank.
+``make sim-bad-write-enable`` applies the mutant to a copy of the FIFO and
+passes only when the workload run fails on this check. The sign-off command's
+bench may not reach inside the design, so the file is listed in
+``tb/bench.f`` alone, and the mutants check still counts the mutant as a
+survivor.
 
 Known weaknesses
 ----------------

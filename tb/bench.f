@@ -16,3 +16,4 @@ tb/fakeram7_256x32.v
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 model/lane_aggregator_model.sv
 tb/lane_aggregator_tb.sv
+tb/macro_write_check.sv
