@@ -144,18 +144,20 @@ Hold margin
 -----------
 
 Flat timing at a top level reads hold inside a block 4 to 6 ps worse than the
-block alone, so the block is to leave at least 10 ps of hold slack at the fast
-corner at every endpoint, its ports included. The worst hold path of the last
-whole sign-off run starts at a port:
+block alone, so the block leaves at least 10 ps of hold slack at the fast
+corner at every endpoint, its ports included. The post-route ECO stage pads
+every end under 16 ps, and the sign-off goal ``hold_slack_ns`` holds the
+result at 10 ps or more. The worst hold path starts at a port:
 
 ==========================  ======================================================
 item                        value
 ==========================  ======================================================
 target                      at least 10 ps at FF, every endpoint and port
-worst hold slack            +4.6 ps at FF in ``func``, from ``apb_paddr[3]`` to
-                            the register slice's held address register
-                            (``u_register_slice.request_address[3]``)
-run                         whole sign-off at commit dcd8ca6 (run 05)
+worst hold slack            +14.1 ps at FF in both modes, from
+                            ``rx_lane2_data[41]`` to lane 2's input word
+                            register (``word_data[41]``)
+worst output hold slack     +52.9 ps at FF, at ``row_data[188]``
+run                         whole sign-off at commit fc5b78b (run 06)
 ==========================  ======================================================
 
 The port paths are timed with no minimum delay outside the block, so the
@@ -255,17 +257,17 @@ given in the Floorplan document.
 
 The static IR drop is limited to 2% on each rail, and the limit is shared
 between the block and the router. The block's own drop, analysed with ideal
-supplies at its M9 pins, is that of the last whole sign-off run (run 05, at
-commit dcd8ca6). The router's grid may add at most the rest, up to each
+supplies at its M9 pins, is that of the whole sign-off run 06 at commit
+fc5b78b (runs table). The router's grid may add at most the rest, up to each
 copy's pins:
 
 =====  ==================  =====  =================================
 rail   drop in the block   limit  left for the router's grid
 =====  ==================  =====  =================================
-VDD    1.64% (11.5 mV)     2%     0.36% (2.5 mV)
-VSS    1.58% (11.1 mV)     2%     0.42% (2.9 mV)
+VDD    1.77% (12.4 mV)     2%     0.23% (1.6 mV)
+VSS    1.44% (10.0 mV)     2%     0.56% (4.0 mV)
 =====  ==================  =====  =================================
 
-Each copy draws 79.0 mW in the workload window of that run, of which the
+Each copy draws 77.5 mW in the workload window of that run, of which the
 macros draw 66.2 mW. The drop and the power rest on the macros' typical-only
 models and are estimates.

@@ -465,7 +465,7 @@ holds.
 The share of registers behind a gate is measured on the routed layout, and
 each gate's enable duty in the workload run's power window (3,000 cycles of
 three lanes at line rate), by ``make report-gating``. The figures below are
-from the layout and run of the release (runs table).
+from the layout of commit fc5b78b (Runs, run 06).
 
 =====================  =========  =====  ===================================
 unit                   registers  gated  ungated registers
@@ -537,8 +537,9 @@ macros included, at 1.3 high to 1 wide. The floorplan document gives the
 figures.
 
 Cells. The plan put the block at about 50,000 cells. The first synthesis at
-the crossbar's full width of 3 gave 27,579 cells (Runs, run 01), and the
-frozen RTL gives 27,338 cells synthesized and 31,542 as placed (Runs, run 05).
+the crossbar's full width of 3 gave 27,579 cells (Runs, run 01). The frozen
+RTL gave 27,338 cells synthesized and 31,542 as placed (Runs, run 05), and the
+RTL with the front ends' clock gates 27,633 and 31,647 (Runs, run 06).
 The design is complete at that size, with every unit, all 18 macros and the
 full FIFO depth, so the planned size is corrected to about 32,000 cells as
 placed. The sign-off limit holds the block at 64,000 cells, twice that figure.
@@ -547,36 +548,36 @@ Cells by unit
 -------------
 
 The table gives the cells, registers and cell area of each unit in the routed
-layout of commit f77b56a, as written by ``make report-units``. Areas are those
-of the cells' LEF outlines.
+layout of commit fc5b78b (Runs, run 06), as written by ``make
+report-units``. Areas are those of the cells' LEF outlines.
 
 ========================================  =======  =========  ==========
 unit                                        cells  registers  area (um2)
 ========================================  =======  =========  ==========
-lane 0 front end                            2,808        639       428.6
-lane 1 front end                            2,792        639       425.2
-lane 2 front end                            2,867        639       429.1
-lane 0 FIFO                                 1,946        738       310.9
-lane 1 FIFO                                 1,935        738       308.8
-lane 2 FIFO                                 1,978        738       313.1
-alignment controller                          757        149       107.1
-crossbar                                    3,734      1,153       567.4
-head queues                                 6,411      3,798     1,425.6
-register slice                                266         75        38.0
-control registers                           1,749        332       244.5
-reset synchronizers                            27         12         4.9
+lane 0 front end                            2,987        639       435.4
+lane 1 front end                            2,939        639       431.4
+lane 2 front end                            2,814        639       429.1
+lane 0 FIFO                                 1,938        738       307.9
+lane 1 FIFO                                 1,932        738       308.5
+lane 2 FIFO                                 1,942        738       308.8
+alignment controller                          764        149       106.8
+crossbar                                    3,734      1,153       567.6
+head queues                                 6,442      3,798     1,426.9
+register slice                                270         75        38.0
+control registers                           1,744        332       240.4
+reset synchronizers                            29         12         5.0
 scan enable tree and scan output gates        496          0        63.8
-scan flip-flops, area over plain flops          0          0       704.0
-clock tree buffers and delay cells            632          0        94.7
-timing repair buffers                       1,669          0       142.7
-hold buffers                                  785          0        54.7
-port buffers                                  690          0        48.5
-standard cells                             31,542      9,650     5,711.7
+scan flip-flops, area over plain flops          0          0       704.1
+clock tree buffers and delay cells            632          0        99.9
+timing repair buffers                       1,569          0       122.8
+hold buffers                                  727          0        51.0
+port buffers                                  688          0        49.4
+standard cells                             31,647      9,650     5,696.7
 SRAM macros                                    18          0    10,533.6
 taps and end caps                           5,111          0       149.0
-fill                                       20,011          0       416.6
-decap                                      35,550          0     7,874.3
-every instance                             92,232      9,650    24,685.3
+fill                                       20,190          0       419.7
+decap                                      35,713          0     7,886.3
+every instance                             92,679      9,650    24,685.3
 ========================================  =======  =========  ==========
 
 Registers, clock gates and the reset synchronizers' tie cells keep their RTL
@@ -587,7 +588,7 @@ other logic and the flow's buffers, and with the unit of most of them where
 they belong to several. Logic that one unit computes for the registers of
 another, such as the controller's take and pop decisions, which load
 registers of the crossbar and the head queues, can therefore count with the
-other unit. The 405 inverters that drive output buffers reach no register
+other unit. The inverters that drive output buffers reach no register
 and count with the unit of the register that drives them.
 
 Registers are the flip-flops, and the 59 clock gates count as cells only. A

@@ -19,6 +19,7 @@ run  what                        commit   stage        WNS     TNS    hold   ove
 05   whole sign-off, RTL freeze  dcd8ca6  sign-off     +87.0   0      +4.6   0         0       5,712
 05   DRC alone, seeds 2 to 6     dcd8ca6  sign-off     n/a     n/a    n/a    n/a       0       5,712
 05   whole sign-off, repeat      26daa96  sign-off     +87.0   0      +4.6   0         0       5,712
+06   gating and ECO, sign-off    fc5b78b  sign-off     +72.8   0      +14.1  0         0       5,697
 ===  ==========================  =======  ===========  ======  =====  =====  ========  ======  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Cell area
@@ -29,7 +30,9 @@ RTL freeze
 
 The RTL was frozen at commit 8b88c0f, with the outline below, which the
 sign-off goals hold. An RTL change after the freeze names its reason from a
-report, a review or a failing test in its commit message.
+report, a review or a failing test in its commit message. One followed: the
+clock gates of the lane front ends (commit 1e93631, Design review, row L4),
+which left the outline as it was.
 
 =========================  ====================================
 item                       value
