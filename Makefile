@@ -59,8 +59,9 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 # the simulator's bench adds the macro write check, which the sign-off
-# command's bench cannot hold because it looks inside the design
-ci-sim: sim sim-bad-write-enable
+# command's bench cannot hold because it looks inside the design. The bad
+# copies of the RTL must each fail the bench.
+ci-sim: sim sim-bad-write-enable sim-bad-write-enable-signoff-bench sim-bad-lane-restart
 
 ci-layout: place floorplan-check ci-equiv ci-early ci-resets
 

@@ -42,7 +42,9 @@ run                       content
 ``marker_faults``         lost, misplaced and wrong-sequence markers, a
                           wrong-lane marker, lanes 0 and 1 crossed
 ``skew_overflow``         skew of 461 blocks, overflow on every lane
-``lane_modes``            3 to 2, and 2 to 3 after a long two-lane period
+``lane_modes``            3 to 2, and 2 to 3 after a long two-lane period,
+                          then 2 to 3 with ``LOCK_CFG.GOOD`` at 1, so that
+                          lane 2 locks on its first block, a marker
 ``core_reset``            core resets in mid-traffic and in mid-transfer, short
                           resets, the first access after each, every counter read
 ``apb_reset``             APB resets in mid-transfer, the first access after,
@@ -65,15 +67,16 @@ figures come from ``workload``: 189.9 Gbps delivered at the PHY peak and
 Results
 -------
 
-The figures below are from the whole sign-off run at commit dcd8ca6
-(run 05 in runs/).
+The figures below are from the whole sign-off run at commit fc5b78b
+(run 06 in runs/), before the stricter SRAM models and the last step of
+``lane_modes``.
 
 ==========================  ==============================================
 check                       result
 ==========================  ==============================================
 bench                       12 of 12 runs pass
-coverage                    99.3% of lines, 99.1% of branches
-mutants                     30 of 30 over all modules, 18 of 20 in control
+coverage                    99.3% of lines, 98.6% of branches
+mutants                     30 of 30 over all modules, 17 of 20 in control
                             logic
 gate-level simulation       every run passes on the synthesized and the
                             final netlist, from three random starts and
@@ -82,11 +85,45 @@ equivalence                 final netlist equal to the synthesized one and
                             to the RTL, with ``scan_en`` held at 0
 ==========================  ==============================================
 
+Marker-to-row latency
+---------------------
+
+The bench measures the latency of every marker period on the design and on
+the model, from the cycle after the marker's last bit is sent to the PHY on
+the last lane to the cycle in which the row that carries the period's first
+block leaves. Each run fails on any period whose latency differs by a cycle,
+or that one side delivers and the other does not. The figures below are the
+bench's own lines from the sign-off command's runs of the bench in run 06. The
+long latencies are those of periods that wait in the FIFOs for alignment after
+a realignment or a skew change.
+
+======================  =========  ===========  ===========
+run                     periods    lowest       highest
+                        compared   (cycles)     (cycles)
+======================  =========  ===========  ===========
+``workload``            138        14           658
+``two_lanes``           97         16           572
+``lock_thresholds``     77         15           169
+``marker_faults``       52         15           145
+``skew_overflow``       77         14           65
+``lane_modes``          130        18           471
+``core_reset``          99         15           124
+``apb_reset``           123        15           124
+``registers_parity``    167        15           471
+``counter_saturation``  282        14           15
+``marker_protocol``     60         15           651
+``scan_mode``           66         15           106
+======================  =========  ===========  ===========
+
+Every period compared matched, in all twelve runs.
+
 Surviving mutants
 -----------------
 
-Two mutants in control logic survived that run. Both were worked through
-against the specification and neither can change an output.
+Two mutants in control logic survived that run, and the last run of the
+mutants check left a third. The first is worked through against the
+specification below and cannot change an output. The other two change what
+the design does, and the bench now catches both.
 
 - Lost reset of the FIFO capture register's valid bit
   (``g_lane[0].u_fifo.data_valid``). After a reset of two or more edges the
@@ -99,16 +136,47 @@ against the specification and neither can change an output.
 The second held lane 2's bank 1 write-data clock gate enable at 1 in the logic
 of the registered macro write enable (``g_lane[2].u_fifo.macro_we[1]``). Each
 read of that bank then also writes stale data into the entry being read, which
-the simulation models hide by returning the old word. The simulator runs of
-the testbench now catch it. Probes bound into the SRAM macro models
-(``tb/macro_write_check.sv``) report every write, and each write must carry
-the entry that the reference model committed to that lane and bank one cycle
-earlier, at that entry's address and on all three macros of the bank.
-``make sim-bad-write-enable`` applies the mutant to a copy of the FIFO and
-passes only when the workload run fails on this check. The sign-off command's
-bench may not reach inside the design, so the file is listed in
-``tb/bench.f`` alone, and the mutants check still counts the mutant as a
-survivor.
+the kit's SRAM model hides by returning the old word. The design never reads a
+macro in a cycle in which it writes it (specification, section "FIFO and
+banks"), so the project's SRAM models (``tb/fakeram_256x64.v`` and
+``tb/fakeram7_256x32.v``) drive the read port to X in a write cycle as well as
+in a cycle with ``ce_in`` low. With these models the sign-off command's bench
+fails on the mutant in the simulator. The X words reach the head queues, the
+lanes do not align and the rows differ from the model. ``make
+sim-bad-write-enable-signoff-bench`` applies the mutant to a copy of the FIFO
+and passes only when the workload run, on the sign-off bench's file list,
+ends in BENCH FAIL on a row mismatch. The mutants check has not been run with
+these models yet.
+
+The simulator's bench keeps the macro write check as a second check. Probes
+bound into the SRAM macro models (``tb/macro_write_check.sv``) report every
+write, and each write must carry the entry that the reference model committed
+to that lane and bank one cycle earlier, at that entry's address and on all
+three macros of the bank. ``make sim-bad-write-enable`` applies the mutant to
+a copy of the FIFO and passes only when the workload run fails on this check.
+The sign-off command's bench may not reach inside the design, so the file is
+listed in ``tb/bench.f`` alone.
+
+The third held ``cfg_three_lanes`` at 1 in the logic of lane 2's restart pulse
+(``u_control_registers.lane_two_restart``), so lane 2 is not restarted when
+``CTRL.THREE_LANES`` goes from 0 to 1. An inactive lane already hunts from an
+empty window with its counts cleared, so the restart's own effects are the
+cleared descrambler history and the dropped word of the cycle of the change.
+The last step of ``lane_modes`` returns to three lanes with ``LOCK_CFG.GOOD``
+at 1, so that lane 2 locks on its first block and writes it. That block is
+lane 2's marker, sent from bit 0 of its first word with the scrambler state at
+zero. Only with the history cleared is it found as a marker, and the bench
+checks that the lanes align on its period, besides comparing every status
+output and row with the model. ``make sim-bad-lane-restart`` removes the pulse
+in a copy of the control registers and passes only when ``lane_modes``, on the
+sign-off bench's file list, ends in BENCH FAIL on a status or row mismatch.
+
+The dropped word is not tested. The reference model keeps a word that arrives
+on lane 2 in the cycle of the change, where the RTL drops it, and the
+specification does not say which is meant. A run that sends lane 2 words
+through the change fails on ``st_lane_lock`` against the model with the RTL as
+it is, and passes with the restart removed. No run sends lane 2 words in the
+cycle in which it becomes active.
 
 Known weaknesses
 ----------------
@@ -132,6 +200,10 @@ Known weaknesses
   specification's open points.
 - The design is simulated at ``CROSSBAR_BLOCKS`` = 3 only, because a bench may
   not override the design's parameters. Width 2 is covered by the model alone.
+- The reference model keeps a word that arrives on lane 2 in the cycle in
+  which ``CTRL.THREE_LANES`` goes from 0 to 1, and the RTL drops it. The
+  specification does not say which is meant, and no run sends lane 2 a word in
+  that cycle (section "Surviving mutants").
 - Markers carry no check of their own, so a corrupted marker pairs rows of
   different periods until the next marker check (specification, section
   "Alignment"). ``marker_protocol`` fixes this outcome; it is not a fault of

@@ -1,5 +1,8 @@
-// simulation model of the kit macro: one port, a write replaces the word, and
-// the read port goes to X in every cycle with ce_in low, as the kit's model does
+// simulation model of the kit macro: one port, and a write replaces the word.
+// The read port goes to X in every cycle with ce_in low, as the kit's model
+// does, and also in every write cycle, where the kit's model returns the old
+// word. The design must never read a macro in a cycle in which it writes it,
+// so a stray write on a read is seen as X data rather than passing unnoticed.
 module fakeram_256x64 (
   output reg  [63:0] rd_out,
   input  wire [7:0]  addr_in,
@@ -15,8 +18,10 @@ module fakeram_256x64 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        rd_out <= 64'bx;
+      end else begin
+        rd_out <= mem[addr_in];
       end
-      rd_out <= mem[addr_in];
     end else begin
       rd_out <= 64'bx;
     end

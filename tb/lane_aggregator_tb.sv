@@ -228,6 +228,8 @@ module lane_aggregator_tb;
   int           lane_start_cycle [3];
   int           lane_offset [3];
   bit           lane2_garbage;
+  bit           lane2_clean_start;
+  int           lane2_start_period;
   bit           cross_lanes;
   bit           all_bad_headers;
   int           bad_headers_left [3];
@@ -315,8 +317,13 @@ module lane_aggregator_tb;
 
   function automatic void generate_row();
     if (tx_row < 0) begin
-      if (tx_next_lanes == 3 && tx_lanes == 2)
-        start_lane(2, lane_offset[2]);
+      if (tx_next_lanes == 3 && tx_lanes == 2) begin
+        start_lane(2, lane2_clean_start ? 0 : lane_offset[2]);
+        if (lane2_clean_start)
+          scrambler[2] = '0;
+        lane2_clean_start  = 1'b0;
+        lane2_start_period = tx_period + 1;
+      end
       tx_lanes = tx_next_lanes;
       tx_period++;
       tx_seq++;
@@ -1412,6 +1419,21 @@ module lane_aggregator_tb;
     write_register(CTRL, 32'h101);
     wait_aligned(3000, "two lanes after a change in a drain");
     wait_rows(40, 1000, "two-lane rows after a change in a drain");
+
+    // two to three lanes with GOOD = 1, so that lane 2 locks on its first block and writes
+    // it. That block is the marker, sent from bit 0 of the first word with the scrambler
+    // cleared. Only a restart that clears the history left from the last three-lane
+    // period descrambles it as a marker and aligns on its period.
+    write_register(LOCK_CFG, 32'h0040_1001);
+    lane2_clean_start = 1'b1;
+    write_register(CTRL, 32'h3);
+    tx_next_lanes = 3;
+    wait_aligned(3000, "change to three lanes with lock on the first block");
+    wait_rows(20, 1000, "three-lane rows after lock on the first block");
+    if (stream_first_period[0] != lane2_start_period)
+      fail($sformatf("aligned on period %0d, not on lane 2's first marker of period %0d",
+                     stream_first_period[0], lane2_start_period));
+    write_register(LOCK_CFG, 32'h0040_1040);
     read_all_registers();
   endtask
 
