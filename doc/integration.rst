@@ -157,7 +157,7 @@ worst hold slack            +14.1 ps at FF in both modes, from
                             ``rx_lane2_data[41]`` to lane 2's input word
                             register (``word_data[41]``)
 worst output hold slack     +52.9 ps at FF, at ``row_data[188]``
-run                         whole sign-off at commit fc5b78b (run 06)
+run                         release run at commit 5509525 (run 07)
 ==========================  ======================================================
 
 The port paths are timed with no minimum delay outside the block, so the
@@ -257,15 +257,15 @@ given in the Floorplan document.
 
 The static IR drop is limited to 2% on each rail, and the limit is shared
 between the block and the router. The block's own drop, analysed with ideal
-supplies at its M9 pins, is that of the whole sign-off run 06 at commit
-fc5b78b (runs table). The router's grid may add at most the rest, up to each
+supplies at its M9 pins, is that of the release run at commit 5509525 (run
+07 in the runs table). The router's grid may add at most the rest, up to each
 copy's pins:
 
 =====  ==================  =====  =================================
 rail   drop in the block   limit  left for the router's grid
 =====  ==================  =====  =================================
-VDD    1.77% (12.4 mV)     2%     0.23% (1.6 mV)
-VSS    1.44% (10.0 mV)     2%     0.56% (4.0 mV)
+VDD    1.76% (12.4 mV)     2%     0.24% (1.6 mV)
+VSS    1.43% (10.0 mV)     2%     0.57% (4.0 mV)
 =====  ==================  =====  =================================
 
 Each copy draws 77.5 mW in the workload window of that run, of which the

@@ -67,16 +67,15 @@ figures come from ``workload``: 189.9 Gbps delivered at the PHY peak and
 Results
 -------
 
-The figures below are from the whole sign-off run at commit fc5b78b
-(run 06 in runs/), before the stricter SRAM models and the last step of
-``lane_modes``.
+The figures below are from the release run, ``make signoff`` on a clean
+checkout of commit 5509525 (run 07 in runs/).
 
 ==========================  ==============================================
 check                       result
 ==========================  ==============================================
 bench                       12 of 12 runs pass
 coverage                    99.3% of lines, 98.6% of branches
-mutants                     30 of 30 over all modules, 17 of 20 in control
+mutants                     30 of 30 over all modules, 19 of 20 in control
                             logic
 gate-level simulation       every run passes on the synthesized and the
                             final netlist, from three random starts and
@@ -93,7 +92,8 @@ the model, from the cycle after the marker's last bit is sent to the PHY on
 the last lane to the cycle in which the row that carries the period's first
 block leaves. Each run fails on any period whose latency differs by a cycle,
 or that one side delivers and the other does not. The figures below are the
-bench's own lines from the sign-off command's runs of the bench in run 06. The
+bench's own lines from the sign-off command's runs of the bench in the
+release run (run 07). The
 long latencies are those of periods that wait in the FIFOs for alignment after
 a realignment or a skew change.
 
@@ -106,7 +106,7 @@ run                     periods    lowest       highest
 ``lock_thresholds``     77         15           169
 ``marker_faults``       52         15           145
 ``skew_overflow``       77         14           65
-``lane_modes``          130        18           471
+``lane_modes``          135        15           471
 ``core_reset``          99         15           124
 ``apb_reset``           123        15           124
 ``registers_parity``    167        15           471
@@ -120,10 +120,10 @@ Every period compared matched, in all twelve runs.
 Surviving mutants
 -----------------
 
-Two mutants in control logic survived that run, and the last run of the
-mutants check left a third. The first is worked through against the
-specification below and cannot change an output. The other two change what
-the design does, and the bench now catches both.
+Three mutants in control logic survived the mutants check of run 06. The
+first is worked through against the specification below and cannot change
+an output. The other two change what the design does, and the bench now
+catches both. In the release run (run 07) the first is the only survivor.
 
 - Lost reset of the FIFO capture register's valid bit
   (``g_lane[0].u_fifo.data_valid``). After a reset of two or more edges the
@@ -145,8 +145,8 @@ fails on the mutant in the simulator. The X words reach the head queues, the
 lanes do not align and the rows differ from the model. ``make
 sim-bad-write-enable-signoff-bench`` applies the mutant to a copy of the FIFO
 and passes only when the workload run, on the sign-off bench's file list,
-ends in BENCH FAIL on a row mismatch. The mutants check has not been run with
-these models yet.
+ends in BENCH FAIL on a row mismatch. In the release run the mutants check
+caught it.
 
 The simulator's bench keeps the macro write check as a second check. Probes
 bound into the SRAM macro models (``tb/macro_write_check.sv``) report every
@@ -169,7 +169,8 @@ zero. Only with the history cleared is it found as a marker, and the bench
 checks that the lanes align on its period, besides comparing every status
 output and row with the model. ``make sim-bad-lane-restart`` removes the pulse
 in a copy of the control registers and passes only when ``lane_modes``, on the
-sign-off bench's file list, ends in BENCH FAIL on a status or row mismatch.
+sign-off bench's file list, ends in BENCH FAIL on a status or row mismatch. The
+mutants check caught it in the release run.
 
 The dropped word is not tested. The reference model keeps a word that arrives
 on lane 2 in the cycle of the change, where the RTL drops it, and the

@@ -20,6 +20,7 @@ run  what                        commit   stage        WNS     TNS    hold   ove
 05   DRC alone, seeds 2 to 6     dcd8ca6  sign-off     n/a     n/a    n/a    n/a       0       5,712
 05   whole sign-off, repeat      26daa96  sign-off     +87.0   0      +4.6   0         0       5,712
 06   gating and ECO, sign-off    fc5b78b  sign-off     +72.8   0      +14.1  0         0       5,697
+07   release 1.0                 5509525  sign-off     +72.8   0      +14.1  0         0       5,697
 ===  ==========================  =======  ===========  ======  =====  =====  ========  ======  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Cell area
