@@ -140,7 +140,8 @@ The withdrawn shape
 -------------------
 
 ``fakeram_256x128`` must not appear in any netlist or view. The views check
-(``make check-views``, Own checks, section "Views") confirms that it appears
-nowhere in the hand-off views. The targets check counts the macros of each
+(``make check-views``, Own checks, section "Hand-off views") finds it nowhere
+in the final netlist, the LEF, the three Liberty views or the GDS's cell list
+in the release run (Runs, run 07). The targets check counts the macros of each
 shape in the layout, the synthesized netlist and the routed netlist, and fails
 if the withdrawn shape is present.

@@ -499,6 +499,8 @@ FIFO: capture register                 160         28.3%
 
 Before the front-end gates were added, the input word and window of lanes 0
 and 1 and the other front-end banks of every active lane took every core edge.
+With them, the power in the workload's window fell from 79.0 mW to 77.5 mW,
+and from 12.9 mW to 11.3 mW without the macros (Runs, runs 05 and 06).
 One bank of 32 bits or more stays on an ungated clock: the register slice's
 ``apb_prdata`` (32 bits on ``apb_pclk``), whose load enable is high in 0% of
 the power window's 282 APB cycles. It is left ungated because its 32 flops on
