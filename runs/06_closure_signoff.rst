@@ -62,8 +62,10 @@ the changed nets again and extracts once more. Its own report::
 
     figure                            route        eco
     setup WNS (ps)                     68.0       67.9
+    setup TNS (ps)                      0.0        0.0
     hold, func at FF (ps)               4.3       16.0
     hold, shift at FF (ps)              4.3       16.0
+    hold cell area share              0.73%      0.98%
     router markers                        0          0
     cells added: 219
       HB1xp67_ASAP7_75t_R          219
@@ -87,7 +89,9 @@ static IR drop, VDD        1.64% (11.5 mV)     1.77% (12.4 mV)
 static IR drop, VSS        1.58% (11.1 mV)     1.44% (10.0 mV)
 =========================  ==================  ==================
 
-The worst hold path now ends at the input word register, which the new word
+The ECO's hold cell share counts the decap cells out of the cell area, and
+the own check's share (0.89%) counts every standard cell. The worst hold path
+now ends at the input word register, which the new word
 gate clocks later than before. The goal ``hold_slack_ns`` of at least 10 ps
 holds it. The worst setup path runs from lane 2's output block to the FIFO's
 held count (+72.8 ps). The VDD drop rose by 0.13 points and peaks at a
