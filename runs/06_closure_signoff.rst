@@ -89,8 +89,10 @@ static IR drop, VDD        1.64% (11.5 mV)     1.77% (12.4 mV)
 static IR drop, VSS        1.58% (11.1 mV)     1.44% (10.0 mV)
 =========================  ==================  ==================
 
-The ECO's hold cell share counts the decap cells out of the cell area, and
-the own check's share (0.89%) counts every standard cell. The worst hold path
+The ECO's hold cell share counts every cell of a delay-cell master, 90 input
+port buffers among them that hold repair turned into delay cells, and the own
+check's share (0.89%) counts the cells named ``hold*``. Both are far under
+10%. The worst hold path
 now ends at the input word register, which the new word
 gate clocks later than before. The goal ``hold_slack_ns`` of at least 10 ps
 holds it. The worst setup path runs from lane 2's output block to the FIFO's
