@@ -61,7 +61,8 @@ ci-function:
 # the simulator's bench adds the macro write check, which the sign-off
 # command's bench cannot hold because it looks inside the design. The bad
 # copies of the RTL must each fail the bench.
-ci-sim: sim sim-bad-write-enable sim-bad-write-enable-signoff-bench sim-bad-lane-restart
+ci-sim: sim sim-bad-write-enable sim-bad-write-enable-signoff-bench sim-bad-lane-restart \
+  sim-bad-restart-word
 
 ci-layout: place floorplan-check ci-equiv ci-early ci-resets
 

@@ -117,7 +117,9 @@ the run is therefore the first one written, and the block whose header drops
 lock is not written. A bad header that is written is flagged in the sideband.
 A lane that becomes active (lane 2, on a change from two to three lanes)
 restarts from an empty window, hunting, with its counts and descrambler
-history cleared.
+history cleared. The restart takes the first cycle in which the lane is
+active, and a word that reaches the lane's input in that cycle is discarded,
+so the window starts with the word of the next cycle.
 
 Descrambler
 -----------

@@ -44,7 +44,9 @@ run                       content
 ``skew_overflow``         skew of 461 blocks, overflow on every lane
 ``lane_modes``            3 to 2, and 2 to 3 after a long two-lane period,
                           then 2 to 3 with ``LOCK_CFG.GOOD`` at 1, so that
-                          lane 2 locks on its first block, a marker
+                          lane 2 locks on its first block, a marker, then 3 to
+                          2 and back while lane 2 sends, until a lane 2 word
+                          falls in the restart cycle
 ``core_reset``            core resets in mid-traffic and in mid-transfer, short
                           resets, the first access after each, every counter read
 ``apb_reset``             APB resets in mid-transfer, the first access after,
@@ -115,7 +117,10 @@ run                     periods    lowest       highest
 ``scan_mode``           66         15           106
 ======================  =========  ===========  ===========
 
-Every period compared matched, in all twelve runs.
+Every period compared matched, in all twelve runs. Since the release,
+``lane_modes`` ends with one more step (section "Surviving mutants"). The
+sign-off command's bench then compares 172 periods in that run, from 15 to
+471 cycles, and gives the figures above for the other eleven.
 
 Surviving mutants
 -----------------
@@ -172,12 +177,18 @@ in a copy of the control registers and passes only when ``lane_modes``, on the
 sign-off bench's file list, ends in BENCH FAIL on a status or row mismatch. The
 mutants check caught it in the release run.
 
-The dropped word is not tested. The reference model keeps a word that arrives
-on lane 2 in the cycle of the change, where the RTL drops it, and the
-specification does not say which is meant. A run that sends lane 2 words
-through the change fails on ``st_lane_lock`` against the model with the RTL as
-it is, and passes with the restart removed. No run sends lane 2 words in the
-cycle in which it becomes active.
+The dropped word is tested as well. A word that reaches lane 2 in the restart
+cycle is discarded (specification, section "Lock and slip"), and the
+reference model follows that rule. After the step above, ``lane_modes`` goes
+to two lanes and back while lane 2's transmitter keeps sending at three lanes,
+and repeats the change until a valid lane 2 word falls in the restart cycle.
+The run fails if none does, and its log gives the count. Keeping that word
+moves lane 2's window by 64 bits and with it the cycle in which lane 2 locks.
+``make sim-bad-restart-word`` keeps the word in a copy of the lane front end
+and passes only when ``lane_modes``, on the sign-off bench's file list, ends
+in BENCH FAIL on a status or row mismatch. It first fails on
+``st_lane_lock``. The mutants check has not been run since this step was
+added.
 
 Known weaknesses
 ----------------
@@ -201,10 +212,10 @@ Known weaknesses
   specification's open points.
 - The design is simulated at ``CROSSBAR_BLOCKS`` = 3 only, because a bench may
   not override the design's parameters. Width 2 is covered by the model alone.
-- The reference model keeps a word that arrives on lane 2 in the cycle in
-  which ``CTRL.THREE_LANES`` goes from 0 to 1, and the RTL drops it. The
-  specification does not say which is meant, and no run sends lane 2 a word in
-  that cycle (section "Surviving mutants").
+- The word discarded in lane 2's restart cycle is tested at one change to
+  three lanes in ``lane_modes``, at line rate and with one seed (section
+  "Surviving mutants"). ``make sim-bad-restart-word`` shows that a lane 2
+  that keeps the word fails the run.
 - Markers carry no check of their own, so a corrupted marker pairs rows of
   different periods until the next marker check (specification, section
   "Alignment"). ``marker_protocol`` fixes this outcome; it is not a fault of

@@ -45,7 +45,7 @@ module lane_aggregator_model #(
   output logic         obs_row_backlog,
   output logic [20:0]  obs_window_count,
   output logic [2:0]   obs_wrong_marker,
-  output logic [3:0]   obs_protocol
+  output logic [4:0]   obs_protocol
 );
 
   localparam logic [63:0] MARKER_PATTERN = 64'hA6C3_5E91_0F7B_24D8;
@@ -281,8 +281,9 @@ module lane_aggregator_model #(
   logic         popped;
 
   // cases reached, by bit: numbers 128 apart in the search, a second marker
-  // while one is pending, a flush after a pop, a lane 2 block in a flush
-  logic [3:0]   protocol_case;
+  // while one is pending, a flush after a pop, a lane 2 block in a flush,
+  // a lane 2 word in its restart cycle
+  logic [4:0]   protocol_case;
 
   logic         take_valid;
   int           take_size;
@@ -859,9 +860,12 @@ module lane_aggregator_model #(
       if (!active[l] || (l == 2 && lane2_restart))
         clear_front_end(l);
     end
+    // the restart cycle discards lane 2's word, so its window starts with the next one
     in_valid[0] = rx_lane0_valid && active[0];
     in_valid[1] = rx_lane1_valid && active[1];
-    in_valid[2] = rx_lane2_valid && active[2];
+    in_valid[2] = rx_lane2_valid && active[2] && !lane2_restart;
+    if (rx_lane2_valid && lane2_restart)
+      protocol_case[4] = 1'b1;
     in_word[0]  = rx_lane0_data;
     in_word[1]  = rx_lane1_data;
     in_word[2]  = rx_lane2_data;

@@ -91,3 +91,36 @@ sim-bad-lane-restart: $(BAD_RESTART_PATCH) tb/bench.f
 	fi
 	grep -m 3 '^ERROR' $(BAD_RESTART_DIR)/lane_modes.log
 	@echo "the lane modes run caught the missing restart"
+
+# the lane modes run on a copy of the lane front end that keeps lane 2's word in the restart
+# cycle, which must fail on a status or row mismatch. Like sim-bad-lane-restart, it runs
+# the sign-off command's file list, without the macro write check.
+BAD_RESTART_WORD_DIR ?= build/sim_bad_restart_word
+BAD_RESTART_WORD_PATCH := tests/cases/restart_keeps_word.patch
+
+.PHONY: sim-bad-restart-word
+sim-bad-restart-word: $(BAD_RESTART_WORD_PATCH) tb/bench.f
+	mkdir -p $(BAD_RESTART_WORD_DIR)
+	cp rtl/lane_front_end.sv $(BAD_RESTART_WORD_DIR)/lane_front_end.sv
+	patch --quiet --forward --reject-file=- $(BAD_RESTART_WORD_DIR)/lane_front_end.sv $(BAD_RESTART_WORD_PATCH)
+	sed -e 's|^rtl/lane_front_end\.sv$$|$(BAD_RESTART_WORD_DIR)/lane_front_end.sv|' \
+	  -e '\|^tb/macro_write_check\.sv$$|d' tb/bench.f > $(BAD_RESTART_WORD_DIR)/bench.f
+	grep -qx '$(BAD_RESTART_WORD_DIR)/lane_front_end.sv' $(BAD_RESTART_WORD_DIR)/bench.f \
+	  || { echo "tb/bench.f does not list rtl/lane_front_end.sv"; exit 1; }
+	! grep -q 'macro_write_check' $(BAD_RESTART_WORD_DIR)/bench.f
+	status=0; \
+	$(call simulate,$(BAD_RESTART_WORD_DIR)/bench.f,lane_aggregator_tb) +test=lane_modes \
+	  > $(BAD_RESTART_WORD_DIR)/lane_modes.log 2>&1 || status=$$?; \
+	if grep -q '^BENCH PASS' $(BAD_RESTART_WORD_DIR)/lane_modes.log; then \
+	  echo "the bench passed with lane 2 keeping its restart word"; exit 1; \
+	fi; \
+	if ! grep -q '^BENCH FAIL' $(BAD_RESTART_WORD_DIR)/lane_modes.log || [ $$status -eq 0 ]; then \
+	  tail -n 20 $(BAD_RESTART_WORD_DIR)/lane_modes.log; echo "the run did not end in BENCH FAIL (exit $$status)"; exit 1; \
+	fi; \
+	if ! grep -q '^ERROR .*\(st_lane_lock\|st_aligned\|row_[a-z_]*\): expected' $(BAD_RESTART_WORD_DIR)/lane_modes.log; then \
+	  grep '^ERROR' $(BAD_RESTART_WORD_DIR)/lane_modes.log | head -n 5; \
+	  echo "the run failed, but on no status or row mismatch"; exit 1; \
+	fi
+	grep -m 1 'restart cycle' $(BAD_RESTART_WORD_DIR)/lane_modes.log
+	grep -m 3 '^ERROR' $(BAD_RESTART_WORD_DIR)/lane_modes.log
+	@echo "the lane modes run caught the kept restart word"

@@ -113,7 +113,7 @@ module lane_aggregator_tb;
   logic         model_row_backlog [2];
   logic [20:0]  model_window_count [2];
   logic [2:0]   model_wrong_marker [2];
-  logic [3:0]   model_protocol [2];
+  logic [4:0]   model_protocol [2];
 
   for (genvar m = 0; m < 2; m++) begin : g_model
     lane_aggregator_model #(
@@ -780,7 +780,7 @@ module lane_aggregator_tb;
   bit mismatch [7];
 
   // protocol cases that the model reached, by the bits of obs_protocol
-  int protocol_cases [4];
+  int protocol_cases [5];
 
   function automatic void compare_output(input int index, input string name, input logic [395:0] expected,
                                          input logic [395:0] got);
@@ -829,7 +829,7 @@ module lane_aggregator_tb;
         end
       if (model_flush[0])
         carry_seen[model_carry[0]] = 1'b1;
-      for (int c = 0; c < 4; c++)
+      for (int c = 0; c < 5; c++)
         if (model_protocol[0][c])
           protocol_cases[c]++;
     end
@@ -1371,6 +1371,9 @@ module lane_aggregator_tb;
   endtask
 
   task automatic run_lane_modes();
+    int          restart_words;
+    int          changes;
+    int unsigned flushes;
     transmitter_start(2, 1, PHY_LINE, $urandom_range(30, 0), 0);
     reset_all();
     write_register(CTRL, 32'h1);
@@ -1434,6 +1437,32 @@ module lane_aggregator_tb;
       fail($sformatf("aligned on period %0d, not on lane 2's first marker of period %0d",
                      stream_first_period[0], lane2_start_period));
     write_register(LOCK_CFG, 32'h0040_1040);
+    read_all_registers();
+
+    // three to two lanes and back while lane 2's transmitter goes on at three lanes, until a
+    // valid lane 2 word falls in the restart cycle. Dropping that word or keeping it moves
+    // lane 2's window by 64 bits, and with it the cycle in which lane 2 locks.
+    stream_check_paused = 1'b1;
+    restart_words = protocol_cases[4];
+    changes = 0;
+    while (protocol_cases[4] == restart_words && changes < 8) begin
+      write_register(CTRL, 32'h1);
+      wait_cycles($urandom_range(60, 20));
+      flushes = model_flush_count[0];
+      write_register(CTRL, 32'h3);
+      changes++;
+    end
+    note($sformatf("%0d of %0d changes to three lanes met a valid lane 2 word in the restart cycle",
+                   protocol_cases[4] - restart_words, changes));
+    if (protocol_cases[4] == restart_words)
+      fail("no valid lane 2 word in a restart cycle");
+    while (model_flush_count[0] == flushes)
+      @(negedge core_clk);
+    resume_stream_check();
+    wait_aligned(3000, "three lanes with lane 2 sending through the change");
+    wait_rows(40, 1000, "three-lane rows after lane 2 sent through the change");
+    if (st_lane_lock !== 3'b111)
+      fail($sformatf("st_lane_lock %b after lane 2 sent through the change", st_lane_lock));
     read_all_registers();
   endtask
 
@@ -1851,10 +1880,10 @@ module lane_aggregator_tb;
       stream_started[m] = 1'b0;
       rows_delivered[m] = 0;
     end
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < 5; c++)
       protocol_cases[c] = 0;
-      row_shapes[c]     = 0;
-    end
+    for (int c = 0; c < 4; c++)
+      row_shapes[c] = 0;
     scan_en   = 1'b0;
     scan_mode = 1'b0;
     scan_in   = 8'b0;
