@@ -187,8 +187,8 @@ moves lane 2's window by 64 bits and with it the cycle in which lane 2 locks.
 ``make sim-bad-restart-word`` keeps the word in a copy of the lane front end
 and passes only when ``lane_modes``, on the sign-off bench's file list, ends
 in BENCH FAIL on a status or row mismatch. It first fails on
-``st_lane_lock``. The mutants check has not been run since this step was
-added.
+``st_lane_lock``. The mutants check in CI on commit 0b0ebd6, the first with
+this step, left the capture valid bit's reset as its one survivor.
 
 Known weaknesses
 ----------------
