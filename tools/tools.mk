@@ -17,8 +17,8 @@ SYNTH_INPUTS := tools/synth.tcl $(SYNTH_SDC) design.json $(SYNTH_RTL)
 
 synth: $(SYNTH_NETLIST)
 
-$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),CROSSBAR_BLOCKS=$(CROSSBAR_BLOCKS)))
-$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+$(eval $(call content_stamp,$(SYNTH_DIR)/stamps/synth.sha,$(SYNTH_INPUTS),CROSSBAR_BLOCKS=$(CROSSBAR_BLOCKS)))
+$(SYNTH_NETLIST): $(SYNTH_DIR)/stamps/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl OUT=$(SYNTH_DIR) SDC=$(SYNTH_SDC) CROSSBAR_BLOCKS=$(CROSSBAR_BLOCKS) \
 	  THREADS=$(TOOL_THREADS) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
