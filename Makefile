@@ -9,11 +9,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG := signoff/lane_aggregator.toml
 
 # a stage reruns when the content of its inputs changes, not their dates:
-# each stamp is rewritten only when the hash of what it lists differs
-STAMPS := build/stamps
+# each stamp is rewritten only when the hash of what it lists differs. A
+# stamp lives in the build folder of its stage, so that builds in other
+# folders leave it alone.
 define content_stamp
-$(STAMPS)/$(1).sha: $(2) FORCE
-	@mkdir -p $(STAMPS)
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
 	@new=$$$$({ cat $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1); \
 	  old=$$$$(cat $$@ 2>/dev/null || true); \
 	  if [ "$$$$new" != "$$$$old" ]; then echo $$$$new > $$@; fi

@@ -15,6 +15,7 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS
 
 FLOW_COMMON := $(addprefix $(FLOW_DIR)/,settings.tcl setup.tcl constraints.tcl)
 FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
 
 # one stage, with its log
 define flow_stage
@@ -36,31 +37,31 @@ layout: $(LAYOUT_DIR)/lane_aggregator.gds
 layout-picture: $(FLOW_BUILD)/place.png
 doc-picture: doc/layout.png
 
-$(eval $(call content_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_COMMON) \
+$(eval $(call content_stamp,$(FLOW_STAMPS)/floorplan.sha,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_COMMON) \
     $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl taps.tcl pins.tcl pdn.tcl)))
-$(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	$(call flow_stage,floorplan)
 
-$(eval $(call content_stamp,scan_swap,$(FLOW_BUILD)/floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.tcl))
-$(FLOW_BUILD)/scan.odb: $(STAMPS)/scan_swap.sha
+$(eval $(call content_stamp,$(FLOW_STAMPS)/scan_swap.sha,$(FLOW_BUILD)/floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.tcl))
+$(FLOW_BUILD)/scan.odb: $(FLOW_STAMPS)/scan_swap.sha
 	$(call flow_stage,scan_swap)
 
-$(eval $(call content_stamp,place,$(FLOW_BUILD)/scan.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl))
-$(FLOW_BUILD)/place.odb: $(STAMPS)/place.sha
+$(eval $(call content_stamp,$(FLOW_STAMPS)/place.sha,$(FLOW_BUILD)/scan.odb $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl))
+$(FLOW_BUILD)/place.odb: $(FLOW_STAMPS)/place.sha
 	$(call flow_stage,place)
 
-$(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl))
-$(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.sha
+$(eval $(call content_stamp,$(FLOW_STAMPS)/cts.sha,$(FLOW_BUILD)/place.odb $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl))
+$(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(call flow_stage,cts)
 
-$(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb $(FLOW_COMMON) $(FLOW_DIR)/route.tcl))
-$(FLOW_BUILD)/route.odb: $(STAMPS)/route.sha
+$(eval $(call content_stamp,$(FLOW_STAMPS)/route.sha,$(FLOW_BUILD)/cts.odb $(FLOW_COMMON) $(FLOW_DIR)/route.tcl))
+$(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route.sha
 	$(call flow_stage,route)
 
 $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb
 
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl))
-$(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sha
+$(eval $(call content_stamp,$(FLOW_STAMPS)/eco.sha,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl))
+$(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(call flow_stage,eco)
 
 # layout after the ECO, for sign-off, with its netlist and parasitics
