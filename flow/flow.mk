@@ -25,12 +25,13 @@ define flow_stage
 	  || { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan scan-swap place cts route eco layout layout-picture doc-picture floorplan-check floorplan-check-bad flow-clean
+.PHONY: floorplan scan-swap place cts groute route eco layout layout-picture doc-picture floorplan-check floorplan-check-bad flow-clean
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan-swap: $(FLOW_BUILD)/scan.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
+groute: $(FLOW_BUILD)/groute.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 layout: $(LAYOUT_DIR)/lane_aggregator.gds
@@ -54,7 +55,11 @@ $(eval $(call content_stamp,$(FLOW_STAMPS)/cts.sha,$(FLOW_BUILD)/place.odb $(FLO
 $(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(call flow_stage,cts)
 
-$(eval $(call content_stamp,$(FLOW_STAMPS)/route.sha,$(FLOW_BUILD)/cts.odb $(FLOW_COMMON) $(FLOW_DIR)/route.tcl))
+$(eval $(call content_stamp,$(FLOW_STAMPS)/groute.sha,$(FLOW_BUILD)/cts.odb $(FLOW_COMMON) $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/ir.tcl))
+$(FLOW_BUILD)/groute.odb: $(FLOW_STAMPS)/groute.sha
+	$(call flow_stage,groute)
+
+$(eval $(call content_stamp,$(FLOW_STAMPS)/route.sha,$(FLOW_BUILD)/groute.odb $(FLOW_COMMON) $(FLOW_DIR)/route.tcl))
 $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route.sha
 	$(call flow_stage,route)
 

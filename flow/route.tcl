@@ -1,6 +1,5 @@
 set flow_dir [file dirname [info script]]
-set input_db $::env(FLOW_BUILD)/cts.odb
-# port delays count from the built tree's mean arrival
+set input_db $::env(FLOW_BUILD)/groute.odb
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 set block [ord::get_db_block]
@@ -8,23 +7,9 @@ propagate_clocks
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# global route
+# global route again, as the guides of the repaired design
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
-
-# repair on global routes
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-detailed_placement
-check_placement -verbose -report_file_name $build_dir/reports/route_legality.txt
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
-estimate_parasitics -global_routing
-tee -file $build_dir/reports/global_route.txt -quiet {report_worst_slack -max -digits 1}
-tee -file $build_dir/reports/global_route.txt -append -quiet {report_worst_slack -min -digits 1}
 
 # detailed route
 set bottom_layer [lindex [split $signal_layers -] 0]

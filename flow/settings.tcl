@@ -69,6 +69,11 @@ set m9_offset 5.4
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
+# power
+# the specification's power of each macro shape at one access per cycle
+set supply_volts 0.7
+set macro_power_mw {fakeram_256x64 4.0 fakeram7_256x32 2.5}
+
 # scan
 set scan_chain_count 8
 set scan_apb_chain 7
