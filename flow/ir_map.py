@@ -96,6 +96,7 @@ def main():
     parser.add_argument("--pixel-um", type=float, default=0.5)
     parser.add_argument("--bin-um", type=float, default=1.5)
     parser.add_argument("--power")
+    parser.add_argument("--currents", help="the current file of the same run")
     parser.add_argument("--macro-mw", action="append", default=[],
                         help="MASTER=MW, the least power of a macro shape")
     arguments = parser.parse_args()
@@ -163,6 +164,12 @@ def main():
     print("%s: %d pins, worst %.2f mV at %s (%.2f, %.2f), map scale 0 to %.0f mV"
           % (arguments.net, count, 1e3 * top[1][0], top[0], top[1][1], top[1][2], arguments.scale_mv))
 
+    if arguments.currents:
+        largest = largest_currents(arguments.currents)
+        print("largest current in one piece, by layer")
+        for name in sorted(largest, key=lambda name: (int(re.search(r"\d+", name).group()), name.startswith("V"))):
+            print("%-12s %8.3f mA" % (name, 1e3 * largest[name]))
+
     if arguments.power:
         floors = {item.split("=")[0]: float(item.split("=")[1]) for item in arguments.macro_mw}
         macro_east = max(x1 for name, x0, y0, x1, y1 in macros)
@@ -180,6 +187,18 @@ def main():
         print("%-22s %10s %12s" % ("region", "power mW", "worst mV"))
         for region in sorted(totals, key=totals.get, reverse=True):
             print("%-22s %10.2f %12.2f" % (region, 1e3 * totals[region], 1e3 * worst_by_region[region]))
+
+
+def largest_currents(path):
+    largest = {}
+    for row in csv.DictReader(open(path)):
+        one, two = row["Node0 Layer"], row["Node1 Layer"]
+        name = one if one == two else "V%s %s-%s" % (min(one, two, key=lambda layer: int(layer[1:]))[1:],
+                                                      *sorted([one, two], key=lambda layer: int(layer[1:])))
+        largest[name] = max(largest.get(name, 0.0), float(row["Current"]))
+    if not largest:
+        sys.exit("no current in " + path)
+    return largest
 
 
 if __name__ == "__main__":

@@ -45,7 +45,8 @@ IR_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 ir-diagnosis: $(REPORT_SOURCE_DIR)/ir_layout.tcl $(REPORT_SOURCE_DIR)/ir.tcl $(REPORT_SOURCE_DIR)/ir_map.py \
     $(REPORT_SOURCE_DIR)/ir_layers.py
 	@test -n "$(PNR)" || { echo "PNR is not set, include tools/tools.mk"; exit 1; }
-	@for file in layout/final.def power/instances.tsv ir/VDD.voltage.csv ir/VSS.voltage.csv; do \
+	@for file in layout/final.def power/instances.tsv ir/VDD.voltage.csv ir/VSS.voltage.csv \
+	    ir/VDD.current.csv ir/VSS.current.csv; do \
 	  test -f $(IR_SIGNOFF_DIR)/$$file || { echo "no $$file in $(IR_SIGNOFF_DIR)"; exit 1; }; done
 	@mkdir -p $(IR_REPORT_DIR)
 	IR_DEF=$(IR_SIGNOFF_DIR)/layout/final.def IR_POWER=$(IR_SIGNOFF_DIR)/power/instances.tsv \
@@ -54,10 +55,12 @@ ir-diagnosis: $(REPORT_SOURCE_DIR)/ir_layout.tcl $(REPORT_SOURCE_DIR)/ir.tcl $(R
 	  || { tail -n 20 $(IR_REPORT_DIR)/ir_layout.log; exit 1; }
 	python3 $(REPORT_SOURCE_DIR)/ir_map.py --voltages $(IR_SIGNOFF_DIR)/ir/VDD.voltage.csv --net VDD --supply 0.7 \
 	  --def $(IR_SIGNOFF_DIR)/layout/final.def --lef-dir $(IR_LEF_DIR) --out $(IR_REPORT_DIR)/VDD.png \
-	  --power $(IR_SIGNOFF_DIR)/power/instances.tsv $(IR_MACRO_MW) > $(IR_REPORT_DIR)/map_VDD.txt
+	  --power $(IR_SIGNOFF_DIR)/power/instances.tsv $(IR_MACRO_MW) \
+	  --currents $(IR_SIGNOFF_DIR)/ir/VDD.current.csv > $(IR_REPORT_DIR)/map_VDD.txt
 	python3 $(REPORT_SOURCE_DIR)/ir_map.py --voltages $(IR_SIGNOFF_DIR)/ir/VSS.voltage.csv --net VSS --supply 0 \
 	  --def $(IR_SIGNOFF_DIR)/layout/final.def --lef-dir $(IR_LEF_DIR) --out $(IR_REPORT_DIR)/VSS.png \
-	  --power $(IR_SIGNOFF_DIR)/power/instances.tsv $(IR_MACRO_MW) > $(IR_REPORT_DIR)/map_VSS.txt
+	  --power $(IR_SIGNOFF_DIR)/power/instances.tsv $(IR_MACRO_MW) \
+	  --currents $(IR_SIGNOFF_DIR)/ir/VSS.current.csv > $(IR_REPORT_DIR)/map_VSS.txt
 	python3 $(REPORT_SOURCE_DIR)/ir_layers.py --deck $(IR_REPORT_DIR)/VDD.sp --net VDD --supply 0.7 \
 	  --out $(IR_REPORT_DIR)/layers_VDD.txt > /dev/null & \
 	python3 $(REPORT_SOURCE_DIR)/ir_layers.py --deck $(IR_REPORT_DIR)/VSS.sp --net VSS --supply 0 \
