@@ -51,7 +51,7 @@ set pdn_pin_layer M9
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
@@ -61,8 +61,8 @@ set m7_width 0.544
 set m7_pitch 21.6
 set m7_offset 2.7
 set m8_width 1.6
-set m8_pitch 21.6
-set m8_offset 5.4
+set m8_pitch 5.4
+set m8_offset 1.35
 set m9_width 1.6
 set m9_pitch 21.6
 set m9_offset 5.4

@@ -111,6 +111,13 @@ figure = "core_height_um"
 min = 187.38
 max = 187.38
 
+# the block's own share of the specification's 2% of static drop per rail:
+# the router's grid, from its bumps to the block's M9 pins, takes the other
+# 1.0%, because the drops of the two levels add
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
+
 # hold margin left for flat timing at the top level, which reads hold inside
 # a block 4 to 6 ps worse than the block alone
 [[goal]]
