@@ -134,10 +134,18 @@ H2    The hand-off views were not        moderate  A check of LEF, Liberty and  
       checked above the block. A view              the withdrawn shape against     signoff``, and ``make
       written with several corners                 the routed layout.              check-views-bad`` (a moved pin
       loaded hides hold at the top.                                                and a two-corner fast view).
+I1    The block's own static drop was    serious   The grid was rebuilt from a     Sign-off goal ``ir_drop_pct`` of
+      1.76% on VDD, which left the                 diagnosis by layer: M5 straps   at most 1.0, the global route
+      router's grid 0.24% (1.6 mV) of              every 2.7 um and M8 straps      stage's analysis of both rails,
+      the specification's 2% from its              every 5.4 um. The block keeps   and runs 08 to 10.
+      bumps to each copy's M9 pins.                at most 1.0% a rail, and the
+                                                   router the other 1.0%.
 ====  =================================  ========  ==============================  ==================================
 
 Rows L1 to L5 come from a reading of the signed-off RTL, constraints, flow and
-run records, and rows H1 and H2 from the same reading of the hand-off views.
+run records, rows H1 and H2 from the same reading of the hand-off views, and
+row I1 from the share of the drop that integration needs between the two
+levels.
 
 The run names above are those of the testbench's plusargs. A row whose run is
 not yet in place is listed as open in the README.

@@ -255,19 +255,25 @@ VDD    M9     vertical    1.6 um  21.6 um  x = 17.28 + 21.6 k um, k = 0 to 5
 In FN and S the centres lie at 146.286 um - x. The grid below the pins is
 given in the Floorplan document.
 
-The static IR drop is limited to 2% on each rail, and the limit is shared
-between the block and the router. The block's own drop, analysed with ideal
-supplies at its M9 pins, is that of the release run at commit 5509525 (run
-07 in the runs table). The router's grid may add at most the rest, up to each
-copy's pins:
+The specification limits the static IR drop to 2% of 0.7 V on each rail,
+counted from the router's bumps to each cell, so the limit is shared between
+the router's grid and the block. The share is even. The block's own drop,
+analysed with ideal supplies at its M9 pins, is held to at most 1.0% a rail
+by a sign-off goal, and the router's grid may drop up to 1.0% from its bumps
+to each copy's M9 pins. The block's figures are those of the release 1.1 run
+(run 10 in the runs table):
 
-=====  ==================  =====  =================================
-rail   drop in the block   limit  left for the router's grid
-=====  ==================  =====  =================================
-VDD    1.76% (12.4 mV)     2%     0.24% (1.6 mV)
-VSS    1.43% (10.0 mV)     2%     0.57% (4.0 mV)
-=====  ==================  =====  =================================
+=====  =========================  ===============  ==========================
+rail   drop in the block          block's share    router's share, to the
+                                                   M9 pins
+=====  =========================  ===============  ==========================
+VDD    0.66% (4.6 mV)             1.0% (7.0 mV)    1.0% (7.0 mV)
+VSS    0.57% (4.0 mV)             1.0% (7.0 mV)    1.0% (7.0 mV)
+=====  =========================  ===============  ==========================
 
 Each copy draws 77.5 mW in the workload window of that run, of which the
-macros draw 66.2 mW. The drop and the power rest on the macros' typical-only
-models and are estimates.
+macros draw 66.2 mW, so the router feeds 111 mA a rail into each copy,
+spread over its M9 straps. The drop and the power rest on the macros'
+typical-only models and are estimates. Release 1.0 dropped 1.76% on VDD and
+1.43% on VSS and left the router 0.24% and 0.57%. Its supply pins are the
+same as release 1.1's.
