@@ -4,16 +4,16 @@ lane_aggregator,bench_drain_gbps,408.1
 lane_aggregator,bench_power_end_ns,3601
 lane_aggregator,bench_power_start_ns,778
 lane_aggregator,bench_row_gbps,189.9
-lane_aggregator,cell_area_um2,5696.67
+lane_aggregator,cell_area_um2,5694.36
 lane_aggregator,core_area_um2,27006.3
 lane_aggregator,die_area_um2,27727
 lane_aggregator,excepted_endpoints,1496
 lane_aggregator,exceptions,26
-lane_aggregator,hold_slack_ns,0.014095
+lane_aggregator,hold_slack_ns,0.015066
 lane_aggregator,max_delays_ns,2.352
 lane_aggregator,period_ns,0.941
-lane_aggregator,power_mw,77.4866
-lane_aggregator,setup_slack_ns,0.072753
+lane_aggregator,power_mw,77.5318
+lane_aggregator,setup_slack_ns,0.085337
 lane_aggregator,synth_cells,27633
 lane_aggregator,timed_endpoints,51613
-lane_aggregator,wire_length_um,269848
+lane_aggregator,wire_length_um,270290
