@@ -5,29 +5,32 @@ Each run that decided something has a record in this folder. Slack figures
 are at SS for setup and FF for hold in ``func`` mode, in ps. Figures that rest
 on the macros' typical-only Liberty are estimates.
 
-===  ==========================  =======  ============  =====  =====  =====  ========  ===  =============
-run  what                        commit   stage         WNS    TNS    hold   overflow  DRC  cell area um2
-===  ==========================  =======  ============  =====  =====  =====  ========  ===  =============
-01   trial synthesis, width 2    45b2a05  synthesis     -14.8  n/a    n/a    n/a       n/a  4,368
-01   trial synthesis, width 3    45b2a05  synthesis     -7.7   -34.1  n/a    n/a       n/a  4,369
-02   first layout to GDS         6ef42e4  routed        +80.3  0      +7.9   1 track   0    5,688
-03   whole sign-off, FAIL        9d2d079  sign-off      +78.0  0      +10.0  1 track   0    5,673
-03   whole sign-off, PASS        78ddc8e  sign-off      +78.0  0      +10.0  1 track   0    5,673
-03   whole sign-off, no record   a61f1d6  sign-off      +78.0  0      +10.0  1 track   0    5,673
-03   whole sign-off              d1fe1a5  sign-off      +78.0  0      +10.0  1 track   0    5,673
-04   reset alignment, flow       8b88c0f  routed        +78.2  0      +5.4   0         0    5,712
-05   whole sign-off, RTL freeze  dcd8ca6  sign-off      +87.0  0      +4.6   0         0    5,712
-05   DRC alone, seeds 2 to 6     dcd8ca6  sign-off      n/a    n/a    n/a    n/a       0    5,712
-05   whole sign-off, repeat      26daa96  sign-off      +87.0  0      +4.6   0         0    5,712
-06   gating and ECO, sign-off    fc5b78b  sign-off      +72.8  0      +14.1  0         0    5,697
-07   release 1.0                 5509525  sign-off      +72.8  0      +14.1  0         0    5,697
-08   IR diagnosis, release 1.0   bc28c89  sign-off      +72.8  0      +14.1  0         0    5,697
-09   release 1.0 grid            bc28c89  global route  +53.3  0      +10.0  0         n/a  5,684
-09   grid G1                     bc28c89  global route  +66.4  0      +10.0  0         n/a  5,683
-09   grid G3                     bc28c89  global route  +64.9  0      +9.9   0         n/a  5,682
-09   grid G4                     bc28c89  global route  +80.4  0      +10.1  0         n/a  5,682
-09   grid G1, sign-off in part   1a09e52  routed        +85.3  0      +15.1  0         n/a  5,694
-===  ==========================  =======  ============  =====  =====  =====  ========  ===  =============
+===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
+run  what                        commit   stage         WNS    TNS    hold   overflow  DRC    cell area um2
+===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
+01   trial synthesis, width 2    45b2a05  synthesis     -14.8  n/a    n/a    n/a       n/a    4,368
+01   trial synthesis, width 3    45b2a05  synthesis     -7.7   -34.1  n/a    n/a       n/a    4,369
+02   first layout to GDS         6ef42e4  routed        +80.3  0      +7.9   1 track   0      5,688
+03   whole sign-off, FAIL        9d2d079  sign-off      +78.0  0      +10.0  1 track   0      5,673
+03   whole sign-off, PASS        78ddc8e  sign-off      +78.0  0      +10.0  1 track   0      5,673
+03   whole sign-off, no record   a61f1d6  sign-off      +78.0  0      +10.0  1 track   0      5,673
+03   whole sign-off              d1fe1a5  sign-off      +78.0  0      +10.0  1 track   0      5,673
+04   reset alignment, flow       8b88c0f  routed        +78.2  0      +5.4   0         0      5,712
+05   whole sign-off, RTL freeze  dcd8ca6  sign-off      +87.0  0      +4.6   0         0      5,712
+05   DRC alone, seeds 2 to 6     dcd8ca6  sign-off      n/a    n/a    n/a    n/a       0      5,712
+05   whole sign-off, repeat      26daa96  sign-off      +87.0  0      +4.6   0         0      5,712
+06   gating and ECO, sign-off    fc5b78b  sign-off      +72.8  0      +14.1  0         0      5,697
+07   release 1.0                 5509525  sign-off      +72.8  0      +14.1  0         0      5,697
+08   IR diagnosis, release 1.0   bc28c89  sign-off      +72.8  0      +14.1  0         0      5,697
+09   release 1.0 grid            bc28c89  global route  +53.3  0      +10.0  0         n/a    5,684
+09   grid G1                     bc28c89  global route  +66.4  0      +10.0  0         n/a    5,683
+09   grid G3                     bc28c89  global route  +64.9  0      +9.9   0         n/a    5,682
+09   grid G4                     bc28c89  global route  +80.4  0      +10.1  0         n/a    5,682
+09   grid G1, sign-off in part   1a09e52  routed        +85.3  0      +15.1  0         n/a    5,694
+10   whole sign-off, --record    1a09e52  sign-off      +85.3  0      +15.1  0         0      5,694
+10   release 1.1                 1c8c86f  sign-off      +85.3  0      +15.1  0         0      5,694
+10   DRC alone, seeds 2 to 6     1c8c86f  sign-off      n/a    n/a    n/a    n/a       0      5,694
+===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Cell area
 excludes the 10,534 um2 of macros. Global route figures are the stage's own,
