@@ -149,3 +149,50 @@ levels.
 
 The run names above are those of the testbench's plusargs. A row whose run is
 not yet in place is listed as open in the README.
+
+Release 1.2 change
+------------------
+
+The FILL_MAX change plan was reviewed against the requirements and the plan,
+with the interface reference's description of the register, before its RTL
+patch was final. The reviewer read the release 1.1 layout and netlist for the
+figures and ran no tool. The fixes are in the plan and, for E1, in the
+testbench and model patch.
+
+====  =================================  ========  ==============================  ==================================
+id    failing case                       severity  fix                             covered by
+====  =================================  ========  ==============================  ==================================
+E1    The release 1.1 bench lists        serious   The bench and model change is   Bench runs of the patched copy
+      0x018 as unmapped and expects                a patch in the ECO folder.      (``make eco-sim``) and the
+      ``apb_pslverr`` there, so it                 0x018 is mapped in the model,   sign-off command's bench,
+      fails on the patched RTL, and no             and runs test the register,     coverage and mutants on the
+      run reads the new register.                  its collisions and each reset.  patched RTL.
+E2    The chain that takes the fields    moderate  The ECO writes a new chain      ``make eco-signoff-own``: scan
+      grows by 30 flops, while the                 report with the inserted        shift through every chain at
+      scan check reads the stitch                  members, and the own checks     its new length, reset from
+      step's report of 1,367.                      run on the ECO layout.          unknown, reset alignment and
+                                                                                   the targets.
+E3    The smallest clock gate driving    moderate  The new gates get the           The sign-off command's clock
+      10 flops over about 25 um gives              counters' cell                  slew check on the ECO layout.
+      about 85 ps of clock slew at TT,             (``ICGx4_ASAP7_75t_L``), and
+      above the 60 ps limit, and no                each field is legalized next
+      repair step would see it.                    to its gate.
+E4    Hold was repaired before           moderate  Legalize first, repair hold to  The ECO's own hold floor of 10 ps
+      legalization, and a first                    16 ps at FF, and time the       after extraction, and the sign-off
+      position inside a macro moves a              extracted layout with a floor   goal ``hold_slack_ns``.
+      flop 4 um or more afterwards.                of 10 ps.
+E5    The frozen table listed no         minor     Removed gates, fill that gave   The sign-off command's ``frozen``
+      exception, so ``placement`` and              way and the new gates and       check on the ECO layout.
+      ``clock_tree`` fail on the first             flops of the tree are listed,
+      removed gate or new sink.                    each with its reason.
+E6    The plan said no path crosses a    minor     The plan names the channel      The layout picture of the ECO
+      macro row, but the lane 2 paths              between the lane 0 ``hi``       and the router's markers.
+      run 44 um down the channel                   macros as the placement area.
+      between the lane 0 ``hi``
+      macros.
+E7    The estimates of hold buffers      minor     60 hold buffers and 350 cells   Sign-off goals ``cells_added``
+      (30 for up to two a bit) and of              for the read multiplexer, 580   and ``nets_rerouted`` at twice
+      the read multiplexer (330 for                cells added and 1,000 nets      the corrected estimates.
+      317 cells plus 30 terms) were                rerouted.
+      below their parts.
+====  =================================  ========  ==============================  ==================================

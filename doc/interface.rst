@@ -93,6 +93,7 @@ offset   name                 kind  function
 0x00C    ``INJECT``           rw    parity error injection
 0x010    ``STATUS``           ro    lock and alignment
 0x014    ``SKEW``             ro    skew per lane at alignment
+0x018    ``FILL_MAX``         rc    largest fill per lane since the last clear
 0x020    ``REALIGN_COUNT``    rc    realignments
 0x100    ``BAD_HEADER_0``     rc    lane 0 bad headers while locked
 0x104    ``LOCK_LOSS_0``      rc    lane 0 lock losses
@@ -104,7 +105,8 @@ offset   name                 kind  function
 =======  ===================  ====  =============================================
 
 Kind rc: read-only counter, cleared by any write with at least one strobe
-set. Unlisted bits read as zero and ignore writes.
+set. Unlisted bits read as zero and ignore writes. ``FILL_MAX`` is new in
+release 1.2. In release 1.1 an access to 0x018 ends with ``apb_pslverr``.
 
 ``CTRL`` (0x000)
 
@@ -176,6 +178,28 @@ bits   field       function
 =====  ==========  ===========================================================
 
 The fields are loaded at each alignment and are zero after reset.
+
+``FILL_MAX`` (0x018), kind rc
+
+=====  ==========  =====  ====================================================
+bits   field       reset  function
+=====  ==========  =====  ====================================================
+9:0    ``LANE0``   0      largest number of blocks that lane 0 held since the
+                          last clear
+19:10  ``LANE1``   0      the same for lane 1
+29:20  ``LANE2``   0      the same for lane 2
+=====  ==========  =====  ====================================================
+
+A lane holds the blocks in its FIFO, its write register, its reads in flight
+and its head queue, as counted for ``SKEW``, so a field reads at most 520. A
+field follows the lane's count one core cycle late: when the count in cycle c
+is above the field and the lane is active, the field reads that count from
+cycle c + 1 on. A write to 0x018 with at least one strobe set clears the
+register in the core cycle in which the core performs it: each field then
+takes the count of that cycle if its lane is active, and 0 if not. A field is
+not updated while its lane is idle (lane 2 in two-lane mode). Flushes and
+realignments leave the fields as they are. The fields are 0 after a core reset
+and are not changed by an APB reset.
 
 Counters
 ~~~~~~~~
@@ -263,4 +287,24 @@ A change of ``LOCK_CFG`` in mid-traffic     Applies from the next header. Runs
                                             and window counts already reached
                                             are kept.
 A write to ``INJECT`` while armed           The new value replaces the old.
+A clear of ``FILL_MAX`` and a count above   The clear wins over the old value,
+a field in one core cycle                   and the count of that cycle is
+                                            kept: the field reads that count.
+A read of ``FILL_MAX`` and an update of a   The read returns the value before
+field in one core cycle                     the update.
+A clear of ``FILL_MAX`` during a            The fields take the counts of the
+realignment                                 clear's cycle, as at any time. The
+                                            flush that empties the FIFOs does
+                                            not clear them, so after it each
+                                            field reads the larger of that
+                                            count and the counts that follow.
+A core reset alone, with ``apb_presetn``    ``FILL_MAX`` reads 0 once the reset
+high                                        is over, and transfers end as in
+                                            the first rows of this table.
+An APB reset alone, with ``core_rst_n``     ``FILL_MAX`` keeps its value and
+high                                        goes on following the counts.
+A read of ``FILL_MAX`` in the first cycle   Completes as the rows above give
+after a core or an APB reset ends           for any transfer after that reset.
+                                            After a core reset it returns 0
+                                            until a lane holds a block.
 ==========================================  ===================================
