@@ -56,7 +56,7 @@ counters' gates to ``ICGx4_ASAP7_75t_L``. The new gates get the same cell,
 because the smallest gate driving 10 flip-flops over about 25 um of wire would
 give about 85 ps of clock slew at TT, above the 60 ps that the sign-off
 command allows at register clock pins. Each field's flip-flops are legalized
-next to their gate, and the TT clock slew is checked before routing.
+next to their gate, and the sign-off command's clock check reads their slew.
 
 The new flip-flops are ASAP7 scan flip-flops with synchronous reset logic in
 front, like every other core register. They are put on the core chain that
@@ -124,7 +124,8 @@ Hold is repaired after the new cells are legalized, to the margin of 16 ps
 that the release's own repair stage uses, in both modes at the FF corner.
 Release 1.1 lost about 5 ps of hold between its repair and sign-off. After
 the route the ECO extracts the layout and times it again, and a hold slack
-under 10 ps at FF gets another round of repair and route.
+under 10 ps at FF stops it, to be mended by another round of repair and
+route.
 
 Cells and figures
 -----------------
@@ -184,7 +185,8 @@ Steps
    and legalize the repair buffers the same way.
 7. Remove the wires of every net whose pins changed, route those nets again
    and fill.
-8. Extract and time the layout. Hold under 10 ps at FF returns to step 6.
+8. Extract and time the layout. Hold under 10 ps at FF, or a setup miss,
+   stops the ECO.
 9. Write the database, the netlist and the views, and sign off with the ECO's
    own configuration, whose frozen table compares the result with release
    1.1. The project's own checks (scan shift through every chain at its new
