@@ -102,3 +102,4 @@ check-targets: $(SIM_DIR)/workload.log
 include flow/gating.mk
 include tb/bench.mk
 include flow/reports.mk
+include eco/eco.mk
