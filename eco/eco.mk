@@ -105,21 +105,21 @@ ECO_CHECKS := $(ECO_BUILD)/checks
 eco-check-fill-max: $(ECO_LAYOUT)/lane_aggregator.v $(ECO_LAYOUT)/scan_chains.txt $(ECO_DIR)/fill_max_check.py
 	python3 $(ECO_DIR)/fill_max_check.py $(ECO_LAYOUT)/lane_aggregator.v $(ECO_LAYOUT)/scan_chains.txt
 
-# the check must fail on a netlist whose field bit 5 takes the gate's own,
+# the check must fail on a netlist whose lane 0 field bit 5 takes the gate's own,
 # ungated clock
 eco-check-fill-max-bad: $(ECO_LAYOUT)/lane_aggregator.v $(ECO_LAYOUT)/scan_chains.txt $(ECO_DIR)/fill_max_check.py
 	mkdir -p $(ECO_CHECKS)/fill_max_bad
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  gate = re.search(r"u_icg\s+\(([^;]*);", text[text.index("g_fill[0].u_clock_gate.u_icg"):]).group(1); \
 	  clock = re.search(r"\.CLK\(([^)]*)\)", gate).group(1); \
-	  flop = text.index("fill_max[5]$$"); \
+	  flop = text.index("g_fill[0].field[5]$$"); \
 	  end = text.index(";", flop); \
 	  sys.stdout.write(text[:flop] + re.sub(r"\.CLK\([^)]*\)", ".CLK(" + clock + ")", text[flop:end]) + text[end:])' \
 	  $(ECO_LAYOUT)/lane_aggregator.v > $(ECO_CHECKS)/fill_max_bad/lane_aggregator.v
 	! cmp -s $(ECO_LAYOUT)/lane_aggregator.v $(ECO_CHECKS)/fill_max_bad/lane_aggregator.v
 	! python3 $(ECO_DIR)/fill_max_check.py $(ECO_CHECKS)/fill_max_bad/lane_aggregator.v $(ECO_LAYOUT)/scan_chains.txt \
 	  > $(ECO_CHECKS)/fill_max_bad/check.log
-	grep '^FAIL .*fill_max\[5\].*is not the gated clock of field 0' $(ECO_CHECKS)/fill_max_bad/check.log
+	grep '^FAIL .*g_fill\[0\]\.field\[5\].*is not the gated clock of field 0' $(ECO_CHECKS)/fill_max_bad/check.log
 	@echo "fill max bad input: PASS, the check failed on it"
 
 # the project's own checks on the ECO's netlist and layout
@@ -144,3 +144,5 @@ eco-signoff-own: eco-check-fill-max eco-check-fill-max-bad
 eco-signoff: eco-views eco-sim
 	signoff run signoff/lane_aggregator_eco.toml --out build/signoff/lane_aggregator_eco
 	$(MAKE) --no-print-directory eco-signoff-own
+
+include $(ECO_DIR)/bench.mk

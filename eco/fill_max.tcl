@@ -378,8 +378,8 @@ while {[gets $stream line] >= 0} {
 close $stream
 set fields [dict create]
 foreach flop $new_flops {
-  regexp {fill_max\\\[(\d+)\\\]} [$flop getName] -> bit
-  dict lappend fields [expr {$bit / 10}] $flop
+  regexp {g_fill\\\[(\d+)\\\]} [$flop getName] -> field
+  dict lappend fields $field $flop
 }
 set inserted {}
 dict for {field flops} $fields {
@@ -557,14 +557,15 @@ write_spef $build_dir/fill_max.spef
 read_parasitics $build_dir/fill_max.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $build_dir/reports/eco_setup.txt
-report_checks -path_delay max -through [get_pins u_control_registers.fill_max*/QN] -format full_clock_expanded \
+report_checks -path_delay max -through [get_pins u_control_registers.g_fill*.field*/QN] -format full_clock_expanded \
   > $build_dir/reports/eco_setup_from_fields.txt
-report_checks -path_delay max -to [get_pins u_control_registers.fill_max*/D] -format full_clock_expanded \
+report_checks -path_delay max -to [get_pins u_control_registers.g_fill*.field*/D] -format full_clock_expanded \
   > $build_dir/reports/eco_setup_to_fields.txt
 foreach mode $modes {
   report_checks -path_delay min -corner ${mode}_fast -group_path_count 5 \
     -format full_clock_expanded > $build_dir/reports/eco_hold_$mode.txt
 }
+file delete $build_dir/reports/eco_slacks.txt
 report_scene_slacks $build_dir/reports/eco_slacks.txt
 
 # report
@@ -605,6 +606,9 @@ foreach name [lsort $gave_way] {
   puts $stream "  $name"
 }
 puts $stream "nets routed again: [llength $changed_nets]"
+foreach net [lsort [lmap net $changed_nets {$net getName}]] {
+  puts $stream "  $net"
+}
 if {[llength $stranded] > 0} {
   puts $stream "nets routed again after DRT-1231: [llength $stranded]"
 }

@@ -30,7 +30,7 @@ with open(args.chains) as stream:
             chained.add(line.strip().replace("\\", ""))
 
 scan_enable_nets = {pins.get("SE") for name, (master, pins) in cells.items()
-                    if master.startswith("SDF") and "fill_max" not in name}
+                    if master.startswith("SDF") and ".field[" not in name}
 faults = []
 
 # gates
@@ -51,9 +51,9 @@ for field in range(FIELDS):
 # flops
 flops = {}
 for name, (master, pins) in cells.items():
-    match = re.fullmatch(r"u_control_registers\.fill_max\[(\d+)\]\$\w+", name)
+    match = re.fullmatch(r"u_control_registers\.g_fill\[(\d)\]\.field\[(\d+)\]\$\w+", name)
     if match:
-        flops[int(match.group(1))] = (name, master, pins)
+        flops[int(match.group(1)) * FIELD_BITS + int(match.group(2))] = (name, master, pins)
 for bit in range(FIELDS * FIELD_BITS):
     if bit not in flops:
         faults.append(f"bit {bit}: no register")

@@ -49,7 +49,7 @@
  
    // configuration
    logic [1:0] inject_lane;
-@@ -251,6 +256,38 @@
+@@ -251,6 +256,41 @@
      assign counter_value[counter] = count;
    end
  
@@ -63,6 +63,7 @@
 +    logic       fill_enable;
 +    logic       gated_clk;
 +    logic [9:0] count;
++    logic [9:0] field;
 +
 +    assign count       = held_count[10*lane +: 10];
 +    assign fill_higher = count > fill_max[lane];
@@ -78,17 +79,19 @@
 +
 +    always_ff @(posedge gated_clk) begin
 +      if (!rst_n) begin
-+        fill_max[lane] <= 10'd0;
++        field <= 10'd0;
 +      end else begin
-+        fill_max[lane] <= count & {10{lane_active[lane]}};
++        field <= count & {10{lane_active[lane]}};
 +      end
 +    end
++
++    assign fill_max[lane] = field;
 +  end
 +
    // read data
    logic [29:0] read_value;
  
-@@ -263,6 +300,7 @@
+@@ -263,6 +303,7 @@
      read_value |= {30{select_inject}} & {21'd0, inject_armed, 6'd0, inject_lane};
      read_value |= {30{select_status}} & {25'd0, st_aligned, 1'b0, st_lane_lock};
      read_value |= {30{select_skew}} & skew;

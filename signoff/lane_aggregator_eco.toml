@@ -132,7 +132,7 @@ start = "build/layout/lane_aggregator.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # clock tree: the three new clock gates and the 30 field flip-flops below them
-  "u_control_registers.g_fill*", "u_control_registers.fill_max*",
+  "u_control_registers.g_fill*",
   # placement: the 216 gates of the old read multiplexer and read error
   # decode, which the new cones left without a load and the ECO removed, as
   # its report (cells removed) lists them
