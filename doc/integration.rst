@@ -27,6 +27,23 @@ None of these files is committed. They are rebuilt from the repository by
 ``make views``. The timing views leave out the path exceptions that name
 inner pins, so they can be slightly tighter than the block.
 
+Releases
+--------
+
+Release 1.1 is the layout that ``make views`` hands off. Release 1.2 is an ECO
+on it, and ``make eco-views`` writes its views, of the same kinds and made the
+same way, in build/eco/views/. The two releases have the same outline, ports,
+pin shapes and pin order, macros, supply pins and constraints, so a release
+1.2 copy drops into the place of a release 1.1 copy without a change at the
+router.
+
+Release 1.2 changes the register map at one address. ``FILL_MAX`` at 0x018 is
+new (Interface reference, section "Registers"). In release 1.1 an access to
+0x018 ends with ``apb_pslverr``, and in release 1.2 it completes, so software
+can tell the two releases apart by a read of 0x018. No other register, field
+or reset value moves. The port timing of release 1.2 is given in the run
+record of its release in runs/.
+
 Orientation
 -----------
 

@@ -380,6 +380,17 @@ synchronized reset asserts, however short the core reset, and clears four
 ``apb_pclk`` edges after it is released. A transfer during which the slice
 sees the flag set ends with ``apb_pslverr``.
 
+Fill high-water register
+------------------------
+
+Release 1.2 adds ``FILL_MAX`` to the control registers. Each lane's field
+compares the lane's held count, the one that the alignment controller uses for
+``SKEW``, with its value in every cycle, and loads the count when it is higher
+and the lane is active, or on a clear. The three fields are 10-bit banks, each
+behind its own clock gate opened by that enable, like the counters. The
+register's function and collisions are in the Interface reference, and the way
+it was added to the release 1.1 layout is in the FILL_MAX change plan.
+
 Resets
 ------
 

@@ -86,6 +86,45 @@ equivalence                 final netlist equal to the synthesized one and
                             to the RTL, with ``scan_en`` held at 0
 ==========================  ==============================================
 
+Release 1.2 runs
+----------------
+
+The bench and model of release 1.2 are the patch ``eco/bench.patch``, which
+the build applies to a copy of the release 1.1 files with the RTL patch
+(``make eco-sim``). The model follows the interface reference's FILL_MAX
+section, and every full register sweep of the older runs now also reads
+FILL_MAX. The bench can stop a lane just before the word that completes its
+next block and release that word in a chosen cycle, and it can predict the
+core cycle in which an APB transfer takes effect, so the collisions fall on
+an exact core cycle. The model flags each collision case when it happens, and
+a run fails if a case that it aims at was never reached.
+
+========================  =======================================================
+run                       content
+========================  =======================================================
+``fill_max_skew``         lanes started 150 and 300 cycles apart, fields within
+                          ``SKEW`` to ``SKEW`` + 8 after a clear, a drift as
+                          lane 2 pauses for 300 cycles and then lanes 0 and 1,
+                          reads that never fall, a write with no strobe, a
+                          clear on one byte strobe
+``fill_max_overflow``     rows held until lane 0 holds 520 blocks, a read in
+                          the cycle in which a field rises, the overflow's
+                          flush with a clear in the same cycle as a rise on
+                          lane 1, 520 kept after the realignment
+``fill_max_lanes``        three lanes to two with rows held and a lane 2 block
+                          a cycle after the change, no update while idle, a
+                          clear in two-lane mode, three lanes again
+``fill_max_resets``       a core reset alone in mid-traffic and FILL_MAX as the
+                          first access after it, a short core reset in a clear,
+                          an APB reset alone with rows held and the first
+                          access after it, a clear that the core took just
+                          before an APB reset
+========================  =======================================================
+
+``make eco-sim-bad-fill-clear`` runs ``fill_max_skew`` on a copy of the
+patched RTL whose writes to 0x018 reach the control registers without
+strobes, so the register is never cleared. The run fails on a read of 0x018.
+
 Marker-to-row latency
 ---------------------
 
@@ -216,6 +255,15 @@ Known weaknesses
   three lanes in ``lane_modes``, at line rate and with one seed (section
   "Surviving mutants"). ``make sim-bad-restart-word`` shows that a lane 2
   that keeps the word fails the run.
+- No bad copy of the patched RTL updates a FILL_MAX field while its lane is
+  idle, because the bad input was written without reading the patched
+  control registers. The case is run in ``fill_max_lanes`` and compared with
+  the model.
+- A clear "during a realignment" is run in the flush cycle itself and before
+  a flush with high counts, not at every cycle of the search.
+- Since reset, a field can exceed ``SKEW`` by up to a marker period, because
+  the leading lane collects blocks while it waits for alignment. The known
+  skew case therefore clears the register after alignment first.
 - Markers carry no check of their own, so a corrupted marker pairs rows of
   different periods until the next marker check (specification, section
   "Alignment"). ``marker_protocol`` fixes this outcome; it is not a fault of
