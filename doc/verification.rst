@@ -92,38 +92,65 @@ Release 1.2 runs
 The bench and model of release 1.2 are the patch ``eco/bench.patch``, which
 the build applies to a copy of the release 1.1 files with the RTL patch
 (``make eco-sim``). The model follows the interface reference's FILL_MAX
-section, and every full register sweep of the older runs now also reads
-FILL_MAX. The bench can stop a lane just before the word that completes its
-next block and release that word in a chosen cycle, and it can predict the
-core cycle in which an APB transfer takes effect, so the collisions fall on
-an exact core cycle. The model flags each collision case when it happens, and
-a run fails if a case that it aims at was never reached.
+section, and every full register sweep now also reads FILL_MAX. The bench can
+stop a lane just before the word that completes its next block and release
+that word in a chosen cycle, and it can predict the core cycle in which an APB
+transfer takes effect, so the collisions fall on an exact core cycle. The
+model flags each collision case when it happens, and a run fails if a case
+that it aims at was never reached.
 
-========================  =======================================================
-run                       content
-========================  =======================================================
-``fill_max_skew``         lanes started 150 and 300 cycles apart, fields within
-                          ``SKEW`` to ``SKEW`` + 8 after a clear, a drift as
-                          lane 2 pauses for 300 cycles and then lanes 0 and 1,
-                          reads that never fall, a write with no strobe, a
-                          clear on one byte strobe
-``fill_max_overflow``     rows held until lane 0 holds 520 blocks, a read in
-                          the cycle in which a field rises, the overflow's
-                          flush with a clear in the same cycle as a rise on
-                          lane 1, 520 kept after the realignment
-``fill_max_lanes``        three lanes to two with rows held and a lane 2 block
-                          a cycle after the change, no update while idle, a
-                          clear in two-lane mode, three lanes again
-``fill_max_resets``       a core reset alone in mid-traffic and FILL_MAX as the
-                          first access after it, a short core reset in a clear,
-                          an APB reset alone with rows held and the first
-                          access after it, a clear that the core took just
-                          before an APB reset
-========================  =======================================================
+The sign-off command takes at most twelve runs, so the FILL_MAX cases are
+steps at the end of five release 1.1 runs. Each of these runs first takes all
+the steps that it had in release 1.1 and then its FILL_MAX steps. The
+known-skew and overflow steps need lanes started at set skews. They start the
+transmitter again and reset the design, and the period numbers go on from the
+last period sent, so the stream and latency checks never see a period twice.
+The lane-mode and reset steps go on from the three aligned lanes at a
+``MARKER_CFG.PERIOD`` of 1 that their runs end with.
 
-``make eco-sim-bad-fill-clear`` runs ``fill_max_skew`` on a copy of the
+========================  ===============================================  =========  =========
+run                       FILL_MAX content                                 cycles,    cycles,
+                                                                           simulator  sign-off
+========================  ===============================================  =========  =========
+``workload``              register sweeps                                  9830       9840
+``two_lanes``             register sweeps                                  4516       4229
+``lock_thresholds``       register sweeps                                  5866       5866
+``marker_faults``         register sweeps                                  3740       3390
+``skew_overflow``         lanes started again 400 and 700 cycles apart,    17502      18767
+                          rows held until lane 0 holds 520 blocks, a read
+                          in the cycle in which a field rises, the
+                          overflow's flush with a clear in the same cycle
+                          as a rise on lane 1, 520 kept after the
+                          realignment
+``lane_modes``            three lanes to two with rows held and a lane 2   14102      15228
+                          block a cycle after the change, no update while
+                          idle, a clear in two-lane mode, three lanes
+                          again
+``core_reset``            a core reset alone in mid-traffic and FILL_MAX   8963       9525
+                          as the first access after it, a short core
+                          reset in a clear
+``apb_reset``             an APB reset alone with rows held and the first  8194       8609
+                          access after it, a clear that the core took
+                          just before an APB reset
+``registers_parity``      lanes started again 150 and 300 cycles apart,    14134      14187
+                          fields within ``SKEW`` to ``SKEW`` + 8 after a
+                          clear, a drift as lane 2 pauses for 300 cycles
+                          and then lanes 0 and 1, reads that never fall,
+                          a write with no strobe, a clear on one byte
+                          strobe
+``counter_saturation``    register sweeps                                  140722     140712
+``marker_protocol``       register sweeps                                  7439       7524
+``scan_mode``             register sweeps                                  6078       6748
+========================  ===============================================  =========  =========
+
+The two simulators draw different random numbers, so their cycle counts
+differ. The sign-off command's bench runs the twelve runs in 5.7 s, of which
+``counter_saturation`` takes 3.5 s. Every run ends well within its watchdog.
+
+``make eco-sim-bad-fill-clear`` runs ``registers_parity`` on a copy of the
 patched RTL whose writes to 0x018 reach the control registers without
-strobes, so the register is never cleared. The run fails on a read of 0x018.
+strobes, so the register is never cleared. The run fails on a read of 0x018
+in its known-skew steps.
 
 Marker-to-row latency
 ---------------------
@@ -257,8 +284,11 @@ Known weaknesses
   that keeps the word fails the run.
 - No bad copy of the patched RTL updates a FILL_MAX field while its lane is
   idle, because the bad input was written without reading the patched
-  control registers. The case is run in ``fill_max_lanes`` and compared with
-  the model.
+  control registers. The case is run in the FILL_MAX steps of ``lane_modes``
+  and compared with the model.
+- The lane-mode and reset steps run at the lane skews that ``lane_modes``,
+  ``core_reset`` and ``apb_reset`` leave, not at set skews. None of their
+  checks depends on the skew.
 - A clear "during a realignment" is run in the flush cycle itself and before
   a flush with high counts, not at every cycle of the search.
 - Since reset, a field can exceed ``SKEW`` by up to a marker period, because

@@ -21,11 +21,13 @@ $(ECO_SIM_DIR)/%.log: $(ECO_SRC)/design.json
 	grep -q '^BENCH PASS' $@.part || { tail -n 20 $@.part; exit 1; }
 	mv $@.part $@
 
-# the FILL_MAX skew run on a copy of the patched design in which a write to 0x018 reaches
-# the control registers without strobes, so that FILL_MAX is never cleared. It must fail
-# on a FILL_MAX read. Like sim-bad-lane-restart, it runs the sign-off command's file list.
+# the run with the FILL_MAX known-skew case, on a copy of the patched design in which a
+# write to 0x018 reaches the control registers without strobes, so that FILL_MAX is never
+# cleared. It must fail on a FILL_MAX read. Like sim-bad-lane-restart, it runs the sign-off
+# command's file list.
 ECO_BAD_CLEAR_DIR = $(ECO_BUILD)/sim_bad_fill_clear
 ECO_BAD_CLEAR_PATCH := tests/cases/fill_max_clear_ignored.patch
+ECO_BAD_CLEAR_RUN := registers_parity
 
 .PHONY: eco-sim-bad-fill-clear
 eco-sim-bad-fill-clear: $(ECO_SRC)/design.json $(ECO_BAD_CLEAR_PATCH)
@@ -38,17 +40,17 @@ eco-sim-bad-fill-clear: $(ECO_SRC)/design.json $(ECO_BAD_CLEAR_PATCH)
 	  || { echo "$(ECO_SRC)/bench.f does not list the copied rtl/lane_aggregator.sv"; exit 1; }
 	! grep -q 'macro_write_check' $(ECO_BAD_CLEAR_DIR)/bench.f
 	status=0; \
-	$(call simulate,$(ECO_BAD_CLEAR_DIR)/bench.f,lane_aggregator_tb) +test=fill_max_skew \
-	  > $(ECO_BAD_CLEAR_DIR)/fill_max_skew.log 2>&1 || status=$$?; \
-	if grep -q '^BENCH PASS' $(ECO_BAD_CLEAR_DIR)/fill_max_skew.log; then \
+	$(call simulate,$(ECO_BAD_CLEAR_DIR)/bench.f,lane_aggregator_tb) +test=$(ECO_BAD_CLEAR_RUN) \
+	  > $(ECO_BAD_CLEAR_DIR)/$(ECO_BAD_CLEAR_RUN).log 2>&1 || status=$$?; \
+	if grep -q '^BENCH PASS' $(ECO_BAD_CLEAR_DIR)/$(ECO_BAD_CLEAR_RUN).log; then \
 	  echo "the bench passed with the FILL_MAX clear lost"; exit 1; \
 	fi; \
-	if ! grep -q '^BENCH FAIL' $(ECO_BAD_CLEAR_DIR)/fill_max_skew.log || [ $$status -eq 0 ]; then \
-	  tail -n 20 $(ECO_BAD_CLEAR_DIR)/fill_max_skew.log; echo "the run did not end in BENCH FAIL (exit $$status)"; exit 1; \
+	if ! grep -q '^BENCH FAIL' $(ECO_BAD_CLEAR_DIR)/$(ECO_BAD_CLEAR_RUN).log || [ $$status -eq 0 ]; then \
+	  tail -n 20 $(ECO_BAD_CLEAR_DIR)/$(ECO_BAD_CLEAR_RUN).log; echo "the run did not end in BENCH FAIL (exit $$status)"; exit 1; \
 	fi; \
-	if ! grep -q '^ERROR .*read of 0x018: expected' $(ECO_BAD_CLEAR_DIR)/fill_max_skew.log; then \
-	  grep '^ERROR' $(ECO_BAD_CLEAR_DIR)/fill_max_skew.log | head -n 5; \
+	if ! grep -q '^ERROR .*read of 0x018: expected' $(ECO_BAD_CLEAR_DIR)/$(ECO_BAD_CLEAR_RUN).log; then \
+	  grep '^ERROR' $(ECO_BAD_CLEAR_DIR)/$(ECO_BAD_CLEAR_RUN).log | head -n 5; \
 	  echo "the run failed, but on no FILL_MAX read"; exit 1; \
 	fi
-	grep -m 3 '^ERROR' $(ECO_BAD_CLEAR_DIR)/fill_max_skew.log
-	@echo "the skew run caught the lost FILL_MAX clear"
+	grep -m 3 '^ERROR' $(ECO_BAD_CLEAR_DIR)/$(ECO_BAD_CLEAR_RUN).log
+	@echo "$(ECO_BAD_CLEAR_RUN) caught the lost FILL_MAX clear"

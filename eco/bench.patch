@@ -138,7 +138,7 @@
                                      12'h134, 12'h154, 12'h160, 12'hFFC, 12'h002, 12'h103};
  
    // runs
-@@ -1819,6 +1860,358 @@
+@@ -1819,6 +1860,365 @@
      read_all_registers();
    endtask
  
@@ -175,13 +175,22 @@
 +    access = cycle + int'($ceil(request_edges)) + 1;
 +  endtask
 +
-+  task automatic run_fill_max_skew();
++  // new lane skews and a full reset in mid-run. The period count goes on from the last
++  // period sent, so the stream and latency checks never meet a period number twice.
++  task automatic restart_traffic(input int period_field, input int skew1_cycles, input int skew2_cycles);
++    int period;
++    period = tx_period;
++    transmitter_start(3, period_field, PHY_LINE, skew1_cycles, skew2_cycles);
++    tx_period = period;
++    reset_all();
++  endtask
++
++  task automatic fill_max_known_skew();
 +    logic [31:0] value;
 +    logic [31:0] skew_value;
 +    logic [31:0] previous;
 +    int          high [2];
-+    transmitter_start(3, 3, PHY_LINE, 150, 300);
-+    reset_all();
++    restart_traffic(3, 150, 300);
 +    expect_register(FILL_MAX, 32'h0);
 +    write_register(MARKER_CFG, 32'd3);
 +    wait_aligned(4000, "initial lock");
@@ -246,15 +255,14 @@
 +    read_all_registers();
 +  endtask
 +
-+  task automatic run_fill_max_overflow();
++  task automatic fill_max_overflow();
 +    logic [31:0] value;
 +    int          access;
 +    int          steps;
 +    int          waited;
 +    int          lane1_count;
 +    int          reached [3];
-+    transmitter_start(3, 3, PHY_LINE, 400, 700);
-+    reset_all();
++    restart_traffic(3, 400, 700);
 +    write_register(MARKER_CFG, 32'd3);
 +    wait_aligned(5000, "initial lock");
 +    wait_rows(40, 1000, "first rows");
@@ -336,16 +344,12 @@
 +    read_all_registers();
 +  endtask
 +
-+  task automatic run_fill_max_lanes();
++  // from three aligned lanes at a period field of 1
++  task automatic fill_max_lane_modes();
 +    logic [31:0] value;
 +    logic [31:0] idle_value;
 +    int          access;
 +    int          reached;
-+    transmitter_start(3, 1, PHY_LINE, 40, 20);
-+    reset_all();
-+    write_register(MARKER_CFG, 32'd1);
-+    wait_aligned(4000, "initial lock");
-+    wait_rows(20, 1000, "first rows");
 +
 +    // three lanes to two with rows held, and a block of lane 2 let go so that it reaches the
 +    // write register in the cycle after the change, when the lane is already idle and its
@@ -407,17 +411,12 @@
 +    read_all_registers();
 +  endtask
 +
-+  task automatic run_fill_max_resets();
++  // from three aligned lanes at a period field of 1
++  task automatic fill_max_core_reset();
 +    logic [31:0] value;
-+    logic [31:0] earlier;
 +    logic [31:0] rdata;
 +    logic        error;
 +    bit          completed;
-+    transmitter_start(3, 1, PHY_LINE, 60, 120);
-+    reset_all();
-+    write_register(MARKER_CFG, 32'd1);
-+    wait_aligned(4000, "initial lock");
-+    wait_rows(20, 1000, "first rows");
 +    read_register(FILL_MAX, value);
 +    if (fill_field(value, 0) == 0)
 +      fail("FILL_MAX lane 0 reads 0 in traffic");
@@ -452,6 +451,14 @@
 +    write_register(MARKER_CFG, 32'd1);
 +    wait_aligned(4000, "lock after a short core reset");
 +    wait_rows(20, 1000, "rows after a short core reset");
++  endtask
++
++  task automatic fill_max_apb_reset();
++    logic [31:0] value;
++    logic [31:0] earlier;
++    logic [31:0] rdata;
++    logic        error;
++    bit          completed;
 +
 +    // apb reset alone in mid-traffic, with rows held so that the counts rise across it
 +    write_register(FILL_MAX, 32'h0);
@@ -470,7 +477,7 @@
 +
 +    // the rows drain and the fields keep the high-water, until a clear that the core has
 +    // seen before an apb reset takes the lower counts. The reset falls in the setup phase,
-+    // as in the apb reset run.
++    // as for the counter clear above.
 +    write_register(CTRL, 32'h3);
 +    wait_rows(40, 1000, "rows after the hold");
 +    read_register(FILL_MAX, earlier);
@@ -497,7 +504,7 @@
    // end of a run
    function automatic void finish_run();
      int compared;
-@@ -1880,8 +2273,10 @@
+@@ -1880,8 +2280,10 @@
        stream_started[m] = 1'b0;
        rows_delivered[m] = 0;
      end
@@ -509,17 +516,39 @@
      for (int c = 0; c < 4; c++)
        row_shapes[c] = 0;
      scan_en   = 1'b0;
-@@ -1919,6 +2314,10 @@
+@@ -1912,12 +2314,27 @@
+       "lock_thresholds":    run_lock_thresholds();
+       "marker_faults":      run_marker_faults();
+       "marker_protocol":    run_marker_protocol();
+-      "skew_overflow":      run_skew_overflow();
+-      "lane_modes":         run_lane_modes();
+-      "core_reset":         run_core_reset();
+-      "apb_reset":          run_apb_reset();
++      "skew_overflow": begin
++        run_skew_overflow();
++        fill_max_overflow();
++      end
++      "lane_modes": begin
++        run_lane_modes();
++        fill_max_lane_modes();
++      end
++      "core_reset": begin
++        run_core_reset();
++        fill_max_core_reset();
++      end
++      "apb_reset": begin
++        run_apb_reset();
++        fill_max_apb_reset();
++      end
        "scan_mode":          run_scan_mode();
-       "registers_parity":   run_registers_parity();
+-      "registers_parity":   run_registers_parity();
++      "registers_parity": begin
++        run_registers_parity();
++        fill_max_known_skew();
++      end
        "counter_saturation": run_counter_saturation();
-+      "fill_max_skew":      run_fill_max_skew();
-+      "fill_max_overflow":  run_fill_max_overflow();
-+      "fill_max_lanes":     run_fill_max_lanes();
-+      "fill_max_resets":    run_fill_max_resets();
        default:              fail($sformatf("unknown test %s", test_name));
      endcase
-     finish_run();
 --- a/model/lane_aggregator_model.sv
 +++ b/model/lane_aggregator_model.sv
 @@ -45,7 +45,9 @@
@@ -649,18 +678,3 @@
        obs_window_count[7*l +: 7] <= window_headers[l];
        obs_wrong_marker[l] <= stage3_valid[l] && stage3_block[l][3:0] == HEADER_CONTROL
                               && stage3_block[l][67:4] == MARKER_PATTERN && stage3_block[l][75:68] != 8'(l);
---- a/design.json
-+++ b/design.json
-@@ -61,7 +61,11 @@
-       "+test=registers_parity",
-       "+test=counter_saturation",
-       "+test=marker_protocol",
--      "+test=scan_mode"
-+      "+test=scan_mode",
-+      "+test=fill_max_skew",
-+      "+test=fill_max_overflow",
-+      "+test=fill_max_lanes",
-+      "+test=fill_max_resets"
-     ]
-   },
-   "spec": "doc/specification.rst",

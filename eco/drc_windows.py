@@ -115,7 +115,8 @@ print(f"ECO: {changed_cells} cells added, removed or changed and {len(rerouted)}
       f"in {len(touched)} windows")
 print(f"drawn: {len(drawn)} windows in {len(args.drc_dirs)} runs, {100.0 * len(drawn) / (columns * rows):.0f}% of the die")
 print(f"ECO windows drawn: {len(touched & drawn)} of {len(touched)}")
-for column, row in missed:
-    print(f"not drawn: x {column * WINDOW_UM:g} to {(column + 1) * WINDOW_UM:g} um, "
+for column, row in sorted(touched):
+    state = "drawn" if (column, row) in drawn else "not drawn"
+    print(f"{state}: x {column * WINDOW_UM:g} to {(column + 1) * WINDOW_UM:g} um, "
           f"y {row * WINDOW_UM:g} to {(row + 1) * WINDOW_UM:g} um")
 print("drc windows: " + ("PASS" if not missed else "OPEN"))

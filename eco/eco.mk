@@ -140,9 +140,11 @@ eco-signoff-own: eco-check-fill-max eco-check-fill-max-bad
 	$(MAKE) --no-print-directory check-resets $(ECO_OWN) RESET_NETLIST=$(ECO_LAYOUT)/lane_aggregator.v
 
 # sign-off of the ECO, after release 1.1's layout has been built
+ECO_SIGNOFF_FLAGS ?=
+
 .PHONY: eco-signoff
 eco-signoff: eco-views eco-sim
-	signoff run signoff/lane_aggregator_eco.toml --out build/signoff/lane_aggregator_eco
+	signoff run signoff/lane_aggregator_eco.toml $(ECO_SIGNOFF_FLAGS) --out build/signoff/lane_aggregator_eco
 	$(MAKE) --no-print-directory eco-signoff-own
 
 include $(ECO_DIR)/bench.mk
