@@ -51,6 +51,10 @@ ECO_START_SPEF := $(ECO_START)/eco.spef
 ECO_START_NETLIST := $(ECO_START)/eco.v
 ECO_START_CHAINS := $(ECO_START)/reports/scan_chains.txt
 
+# the start database's netlist, parasitics and chain report are written by the
+# release's stages up to it
+$(ECO_START_NETLIST) $(ECO_START_SPEF) $(ECO_START_CHAINS): $(ECO_START_DB)
+
 $(eval $(call content_stamp,$(ECO_FLOW)/stamps/cones.sha,$(ECO_SYNTH_NETLIST) $(ECO_START_NETLIST) $(ECO_DIR)/cones.py,$(ECO_CHANGED)))
 $(ECO_FLOW)/cones.tcl: $(ECO_FLOW)/stamps/cones.sha
 	python3 $(ECO_DIR)/cones.py $(ECO_SYNTH_NETLIST) $(ECO_START_NETLIST) $@ \
@@ -66,11 +70,11 @@ $(ECO_FLOW)/fill_max.odb: $(ECO_FLOW)/stamps/fill_max.sha
 	  || { tail -n 40 $(ECO_FLOW)/logs/eco.log; exit 1; }
 	cat $(ECO_FLOW)/reports/eco_slacks.txt
 
-.PHONY: eco-layout
-eco-layout: $(ECO_LAYOUT)/lane_aggregator.gds
-
 # layout after the ECO, with its netlist and parasitics
 ECO_LAYOUT := $(ECO_BUILD)/layout
+
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT)/lane_aggregator.gds
 
 $(ECO_LAYOUT)/lane_aggregator.def: $(ECO_FLOW)/fill_max.odb
 	mkdir -p $(ECO_LAYOUT)
