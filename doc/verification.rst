@@ -116,12 +116,13 @@ run                       FILL_MAX content                                 cycle
 ``two_lanes``             register sweeps                                  4516       4229
 ``lock_thresholds``       register sweeps                                  5866       5866
 ``marker_faults``         register sweeps                                  3740       3390
-``skew_overflow``         lanes started again 400 and 700 cycles apart,    17502      18767
-                          rows held until lane 0 holds 520 blocks, a read
-                          in the cycle in which a field rises, the
-                          overflow's flush with a clear in the same cycle
-                          as a rise on lane 1, 520 kept after the
-                          realignment
+``skew_overflow``         lanes started again 400 and 700 cycles apart,    17811      19065  
+                          rows held until lane 0 holds 520 blocks, every
+                          lane stopped so that only the blocks let go
+                          change a count, a read in the cycle in which
+                          lane 0's field rises, the overflow's flush with
+                          a clear in the same cycle as a rise on lane 1,
+                          520 kept after the realignment
 ``lane_modes``            three lanes to two with rows held and a lane 2   14102      15228
                           block a cycle after the change, no update while
                           idle, a clear in two-lane mode, three lanes

@@ -138,7 +138,7 @@
                                      12'h134, 12'h154, 12'h160, 12'hFFC, 12'h002, 12'h103};
  
    // runs
-@@ -1819,6 +1860,365 @@
+@@ -1819,6 +1860,369 @@
      read_all_registers();
    endtask
  
@@ -268,8 +268,10 @@
 +    wait_rows(40, 1000, "first rows");
 +    read_register(FILL_MAX, value);
 +
-+    // rows held at the PHY peak, so that every count rises, lane 0's first. Lanes 0 and 1
-+    // then stop before their next data blocks, and lane 2, far behind, goes on.
++    // rows held at the PHY peak, so that every count rises, lane 0's first. The lanes then
++    // stop before their next data blocks. Lane 2 is stopped too, because at the peak its
++    // count rises in about every second cycle and would meet the read and the clear below
++    // by chance.
 +    write_register(CTRL, 32'h2);
 +    phy_mode = PHY_PEAK;
 +    waited = 0;
@@ -279,6 +281,7 @@
 +    end
 +    hold_lane[0] = 1'b1;
 +    hold_lane[1] = 1'b1;
++    hold_lane[2] = 1'b1;
 +    wait_cycles(12);
 +
 +    // a read in the cycle in which lane 0's field rises: one block of lane 0 is let go so
@@ -319,6 +322,7 @@
 +    write_register(FILL_MAX, 32'h0);
 +    hold_lane[0] = 1'b0;
 +    hold_lane[1] = 1'b0;
++    hold_lane[2] = 1'b0;
 +    note($sformatf("clear of FILL_MAX in cycle %0d, with lane 0's overflow and lane 1's next block", access));
 +    if (fill_cases[2] == reached[2])
 +      fail("the clear of FILL_MAX missed the flush cycle of the overflow");
@@ -504,7 +508,7 @@
    // end of a run
    function automatic void finish_run();
      int compared;
-@@ -1880,8 +2280,10 @@
+@@ -1880,8 +2284,10 @@
        stream_started[m] = 1'b0;
        rows_delivered[m] = 0;
      end
@@ -516,7 +520,7 @@
      for (int c = 0; c < 4; c++)
        row_shapes[c] = 0;
      scan_en   = 1'b0;
-@@ -1912,12 +2314,27 @@
+@@ -1912,12 +2318,27 @@
        "lock_thresholds":    run_lock_thresholds();
        "marker_faults":      run_marker_faults();
        "marker_protocol":    run_marker_protocol();
