@@ -61,14 +61,29 @@ _, _, eco_cells, eco_nets = read_def(args.eco)
 columns = int(-(-die[2] // WINDOW_UM))
 rows = int(-(-die[3] // WINDOW_UM))
 
-# windows that the ECO touched
+# windows that the ECO touched: its cells, and every net whose wires differ
+# from the start layout's, which counts the neighbours that the router moved
+# as well as the nets that the ECO routed again
 report = open(args.report).read()
 match = re.search(r"^nets routed again: (\d+)\n((?:  \S+\n)*)", report, re.M)
 if not match:
     sys.exit(f"{args.report}: no list of nets routed again")
-rerouted = match.group(2).split()
-if len(rerouted) != int(match.group(1)):
-    sys.exit(f"{args.report}: {match.group(1)} nets announced, {len(rerouted)} listed")
+routed_again = match.group(2).split()
+if len(routed_again) != int(match.group(1)):
+    sys.exit(f"{args.report}: {match.group(1)} nets announced, {len(routed_again)} listed")
+_, _, _, start_nets = read_def(args.start)
+
+
+def wiring(block):
+    return [line for line in block.splitlines() if line.strip().startswith(("+ ROUTED", "NEW"))]
+
+
+rerouted = [name for name, block in eco_nets.items()
+            if name not in start_nets or wiring(start_nets[name]) != wiring(block)]
+missing = [name for name in routed_again
+           if name not in eco_nets and name.replace("[", "\\[").replace("]", "\\]") not in eco_nets]
+if missing:
+    sys.exit(f"nets of the report not in {args.eco}: {' '.join(missing[:5])}")
 touched = set()
 changed_cells = 0
 for name, (master, x, y) in eco_cells.items():
@@ -80,11 +95,7 @@ for name, (master, x, y) in start_cells.items():
         touched.add(window(x, y))
         changed_cells += 1
 for name in rerouted:
-    escaped = name.replace("[", "\\[").replace("]", "\\]")
-    block = eco_nets.get(name) or eco_nets.get(escaped)
-    if block is None:
-        sys.exit(f"net {name} is not in {args.eco}")
-    touched |= wire_windows(block, units)
+    touched |= wire_windows(eco_nets[name], units)
 
 # windows that the DRC runs drew, by the middle of the small shapes in each
 # window file, whose bounding box is the whole die
@@ -111,12 +122,13 @@ for folder in args.drc_dirs:
 
 missed = sorted(touched - drawn)
 print(f"die: {columns} x {rows} = {columns * rows} windows of {WINDOW_UM:g} um")
-print(f"ECO: {changed_cells} cells added, removed or changed and {len(rerouted)} nets routed again, "
-      f"in {len(touched)} windows")
+print(f"ECO: {changed_cells} cells added, removed or changed, {len(routed_again)} nets routed again by the ECO and "
+      f"{len(rerouted)} whose wires differ, in {len(touched)} windows")
 print(f"drawn: {len(drawn)} windows in {len(args.drc_dirs)} runs, {100.0 * len(drawn) / (columns * rows):.0f}% of the die")
 print(f"ECO windows drawn: {len(touched & drawn)} of {len(touched)}")
 for column, row in sorted(touched):
     state = "drawn" if (column, row) in drawn else "not drawn"
     print(f"{state}: x {column * WINDOW_UM:g} to {(column + 1) * WINDOW_UM:g} um, "
           f"y {row * WINDOW_UM:g} to {(row + 1) * WINDOW_UM:g} um")
-print("drc windows: " + ("PASS" if not missed else "OPEN"))
+print("drc windows: " + ("PASS" if not missed else f"OPEN, {len(missed)} touched windows not drawn"))
+sys.exit(1 if missed else 0)

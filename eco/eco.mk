@@ -53,7 +53,7 @@ ECO_START_CHAINS := $(ECO_START)/reports/scan_chains.txt
 
 # the start database's netlist, parasitics and chain report are written by the
 # release's stages up to it
-$(ECO_START_NETLIST) $(ECO_START_SPEF) $(ECO_START_CHAINS): $(ECO_START_DB)
+$(ECO_START_NETLIST) $(ECO_START_SPEF) $(ECO_START_CHAINS) $(ECO_START)/eco.def: $(ECO_START_DB)
 
 $(eval $(call content_stamp,$(ECO_FLOW)/stamps/cones.sha,$(ECO_SYNTH_NETLIST) $(ECO_START_NETLIST) $(ECO_DIR)/cones.py,$(ECO_CHANGED)))
 $(ECO_FLOW)/cones.tcl: $(ECO_FLOW)/stamps/cones.sha
@@ -150,5 +150,16 @@ ECO_SIGNOFF_FLAGS ?=
 eco-signoff: eco-views eco-sim
 	signoff run signoff/lane_aggregator_eco.toml $(ECO_SIGNOFF_FLAGS) --out build/signoff/lane_aggregator_eco
 	$(MAKE) --no-print-directory eco-signoff-own
+
+# the 10 um windows that the ECO touched, against those that the DRC of sign-off
+# runs on the ECO's GDS drew (ECO_DRC_RUNS: their drc folders). It fails while a
+# touched window has not been drawn.
+ECO_DRC_RUNS ?= $(sort $(wildcard build/signoff/lane_aggregator_eco/drc build/signoff/drc_eco_*/drc))
+
+.PHONY: eco-drc-windows
+eco-drc-windows: $(ECO_LAYOUT)/lane_aggregator.def $(ECO_START)/eco.def
+	@mkdir -p $(ECO_FLOW)/reports
+	$${PYTHON_EXE:-python3} $(ECO_DIR)/drc_windows.py --start $(ECO_START)/eco.def --eco $< \
+	  --report $(ECO_FLOW)/reports/eco.txt $(ECO_DRC_RUNS) | tee $(ECO_FLOW)/reports/drc_windows.txt
 
 include $(ECO_DIR)/bench.mk
