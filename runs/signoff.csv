@@ -17,3 +17,21 @@ lane_aggregator,setup_slack_ns,0.085337
 lane_aggregator,synth_cells,27633
 lane_aggregator,timed_endpoints,51613
 lane_aggregator,wire_length_um,270290
+lane_aggregator_eco,bench_cycles,9840
+lane_aggregator_eco,bench_drain_gbps,408.1
+lane_aggregator_eco,bench_power_end_ns,3601
+lane_aggregator_eco,bench_power_start_ns,778
+lane_aggregator_eco,bench_row_gbps,189.9
+lane_aggregator_eco,cell_area_um2,5722.46
+lane_aggregator_eco,core_area_um2,27006.3
+lane_aggregator_eco,die_area_um2,27727
+lane_aggregator_eco,excepted_endpoints,1508
+lane_aggregator_eco,exceptions,26
+lane_aggregator_eco,hold_slack_ns,0.015067
+lane_aggregator_eco,max_delays_ns,2.352
+lane_aggregator_eco,period_ns,0.941
+lane_aggregator_eco,power_mw,77.5474
+lane_aggregator_eco,setup_slack_ns,0.084751
+lane_aggregator_eco,synth_cells,27642
+lane_aggregator_eco,timed_endpoints,51772
+lane_aggregator_eco,wire_length_um,275118
