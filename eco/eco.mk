@@ -151,6 +151,12 @@ eco-signoff: eco-views eco-sim
 	signoff run signoff/lane_aggregator_eco.toml $(ECO_SIGNOFF_FLAGS) --out build/signoff/lane_aggregator_eco
 	$(MAKE) --no-print-directory eco-signoff-own
 
+# the README's picture, of the ECO layout (release 1.2), by the release's rule
+.PHONY: eco-doc-picture
+eco-doc-picture: $(ECO_LAYOUT)/lane_aggregator.def
+	rm -f doc/layout.png
+	$(MAKE) --no-print-directory doc/layout.png DOC_PICTURE_DEF=$(ECO_LAYOUT)/lane_aggregator.def FLOW_BUILD=$(ECO_FLOW)
+
 # the 10 um windows that the ECO touched, against those that the DRC of sign-off
 # runs on the ECO's GDS drew (ECO_DRC_RUNS: their drc folders). It fails while a
 # touched window has not been drawn.
