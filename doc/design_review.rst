@@ -196,3 +196,14 @@ E7    The estimates of hold buffers      minor     60 hold buffers and 350 cells
       317 cells plus 30 terms) were                rerouted.
       below their parts.
 ====  =================================  ========  ==============================  ==================================
+
+Run 11 in runs/ gives the outcome of each: the patched bench passed in the
+simulator and in the sign-off command, with coverage and mutants at their
+levels (E1); the scan shift check passed through every chain, chain 4 at
+1,397 flops, with reset from unknown, reset alignment and the targets (E2);
+the clock, slack and goal checks passed, with hold at +15.1 ps at FF (E3,
+E4); ``frozen`` passed with every exception matching a change (E5); the
+router's detailed route ended with no violation and the layout picture of
+the README is drawn from the ECO layout (E6); and the ECO added 442 cells,
+removed 216 and rerouted 1,200 nets by the sign-off command's count, within
+its goals (E7).

@@ -145,8 +145,35 @@ run                       FILL_MAX content                                 cycle
 ========================  ===============================================  =========  =========
 
 The two simulators draw different random numbers, so their cycle counts
-differ. The sign-off command's bench runs the twelve runs in 5.7 s, of which
-``counter_saturation`` takes 3.5 s. Every run ends well within its watchdog.
+differ. The simulator's cycle counts are from ``make eco-sim`` at a95d0db,
+the sign-off command's from its bench in run 11.
+
+In run 11 (``make eco-signoff`` on a clean checkout of a95d0db) the sign-off
+command gave, on the patched copy:
+
+==========================  ==============================================
+check                       result
+==========================  ==============================================
+bench                       12 of 12 runs pass
+coverage                    99.3% of lines (556 of 560), 98.6% of branches
+                            (218 of 221); the lines and branches left out
+                            are those of release 1.1
+mutants                     30 of 30 over all modules, 19 of 20 in control
+                            logic; one of the 30 lies in the FILL_MAX
+                            logic (a field bit stuck at 0 in lane 0's
+                            comparator) and was caught by ``scan_mode``
+gate-level simulation       every run passes on the resynthesized and the
+                            ECO netlist, from three random starts and from
+                            all ones
+equivalence                 ECO netlist equal to the resynthesized one in
+                            every output, register and macro input, and
+                            the resynthesized netlist equal to the patched
+                            RTL with ``scan_en`` held at 0
+==========================  ==============================================
+
+The surviving control mutant is the one of release 1.1 (section "Surviving
+mutants"). The command draws its mutants itself, so only one of them fell in
+the new logic; no other mutant of it was run.
 
 ``make eco-sim-bad-fill-clear`` runs ``registers_parity`` on a copy of the
 patched RTL whose writes to 0x018 reach the control registers without

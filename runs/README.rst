@@ -30,10 +30,17 @@ run  what                        commit   stage         WNS    TNS    hold   ove
 10   whole sign-off, --record    1a09e52  sign-off      +85.3  0      +15.1  0         0      5,694
 10   release 1.1                 1c8c86f  sign-off      +85.3  0      +15.1  0         0      5,694
 10   DRC alone, seeds 2 to 6     1c8c86f  sign-off      n/a    n/a    n/a    n/a       0      5,694
+11   release 1.1 rebuilt         a95d0db  sign-off      +85.3  0      +15.1  0         0      5,694
+11   release 1.2 ECO, --record   a95d0db  sign-off      +84.8  0      +15.1  n/a       0      5,722
+11   release 1.1 rebuilt         98f8d0b  sign-off      +85.3  0      +15.1  0         0      5,694
+11   release 1.2                 98f8d0b  sign-off      +84.8  0      +15.1  n/a       0      5,722
+11   DRC alone, 19 seeds         98f8d0b  sign-off      n/a    n/a    n/a    n/a       0      5,722
 ===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
-Synthesis slack is by ideal clocks and fan-out wires before repair. Cell area
-excludes the 10,534 um2 of macros. Global route figures are the stage's own,
+Synthesis slack is by ideal clocks and fan-out wires before repair. The run
+11 rows of release 1.2 are the ECO layout. Its incremental global route
+prints no overflow figure, so that column is n/a; its detailed route ended
+with no violation. Cell area excludes the 10,534 um2 of macros. Global route figures are the stage's own,
 on estimated wires. The global route rows of run 09 were built at bc28c89,
 the grids G1, G3 and G4 with the settings that run 09 names changed.
 
@@ -44,7 +51,8 @@ The RTL was frozen at commit 8b88c0f, with the outline below, which the
 sign-off goals hold. An RTL change after the freeze names its reason from a
 report, a review or a failing test in its commit message. One followed: the
 clock gates of the lane front ends (commit 1e93631, Design review, row L4),
-which left the outline as it was.
+which left the outline as it was. Release 1.2 changes the RTL
+only by the patch in eco/, applied to a copy in the build folder.
 
 =========================  ====================================
 item                       value
