@@ -151,6 +151,12 @@ eco-signoff: eco-views eco-sim
 	signoff run signoff/lane_aggregator_eco.toml $(ECO_SIGNOFF_FLAGS) --out build/signoff/lane_aggregator_eco
 	$(MAKE) --no-print-directory eco-signoff-own
 
+# both releases from one command: release 1.1 built and signed off, then release 1.2
+.PHONY: releases
+releases:
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory eco-signoff
+
 # the README's picture, of the ECO layout (release 1.2), by the release's rule
 .PHONY: eco-doc-picture
 eco-doc-picture: $(ECO_LAYOUT)/lane_aggregator.def
