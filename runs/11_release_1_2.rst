@@ -225,8 +225,9 @@ seeds 20, 29, 50, 55, 56,    PASS      47,271 to 51,007 in 13 rules
     drc windows: OPEN, 1 touched windows not drawn
 
 The window that no run drew lies over a lane 2 macro and holds no cell; two
-rerouted nets cross it (``eco__11737_`` and ``net3404``). None of the 289
-seeds screened draws it. The command appears to weight its draw by the shapes
+rerouted nets cross it (``eco__11737_`` and ``net3404``). None of 505
+seeds screened draws it: 1 to 289, and 216 more from 290 to 596, screened
+after the DRC runs in the same way. The command appears to weight its draw by the shapes
 in a window, and windows over the macros, whose layout is a black box, were
 drawn least: this was read from the counts of the screened draws, not from
 the command. That window stays unchecked by the DRC deck, as do the 72
