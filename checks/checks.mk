@@ -115,12 +115,26 @@ check-resets: $(RESET_NETLIST) $(RESET_SDC) checks/reset_alignment.tcl
 	grep -q '^resets: PASS' $(CHECK_BUILD)/resets/resets.log
 
 # the check must fail on a synchronizer whose cleared stage drives a register
-# and a clock gate directly
-check-resets-bad: tests/cases/reset_unaligned.v tests/cases/reset_unaligned.sdc
+# and a clock gate directly, and on one whose first plain stage reaches a
+# second register's data input through an inverter. The same inverter on a
+# scan input alone passes.
+check-resets-bad: tests/cases/reset_unaligned.v tests/cases/reset_unaligned.sdc tests/cases/reset_scan_branch.v \
+  tests/cases/reset_scan_branch.sdc
 	! $(CHECK_MAKE) check-resets CHECK_BUILD=$(CHECK_BUILD)/resets_bad \
 	  RESET_NETLIST=tests/cases/reset_unaligned.v RESET_TOP=reset_unaligned \
 	  RESET_SDC=tests/cases/reset_unaligned.sdc RESET_PORTS="raw_rst_n clk"
 	grep '^FAIL u_register/D' $(CHECK_BUILD)/resets_bad/resets/resets.log
 	grep '^FAIL u_gate/ENA' $(CHECK_BUILD)/resets_bad/resets/resets.log
+	$(CHECK_MAKE) check-resets CHECK_BUILD=$(CHECK_BUILD)/resets_scan_branch \
+	  RESET_NETLIST=tests/cases/reset_scan_branch.v RESET_TOP=reset_scan_branch \
+	  RESET_SDC=tests/cases/reset_scan_branch.sdc RESET_PORTS="raw_rst_n clk"
+	mkdir -p $(CHECK_BUILD)/resets_branch_bad
+	sed 's/\.D(d), \.SE(scan_en), \.SI(chain)/.D(chain), .SE(scan_en), .SI(d)/' tests/cases/reset_scan_branch.v \
+	  > $(CHECK_BUILD)/resets_branch_bad/reset_scan_branch.v
+	! cmp -s tests/cases/reset_scan_branch.v $(CHECK_BUILD)/resets_branch_bad/reset_scan_branch.v
+	! $(CHECK_MAKE) check-resets CHECK_BUILD=$(CHECK_BUILD)/resets_branch_bad \
+	  RESET_NETLIST=$(CHECK_BUILD)/resets_branch_bad/reset_scan_branch.v RESET_TOP=reset_scan_branch \
+	  RESET_SDC=tests/cases/reset_scan_branch.sdc RESET_PORTS="raw_rst_n clk"
+	grep '^FAIL u_stage3/D' $(CHECK_BUILD)/resets_branch_bad/resets/resets.log
 
 include $(dir $(lastword $(MAKEFILE_LIST)))views.mk

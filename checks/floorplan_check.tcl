@@ -391,14 +391,14 @@ proc chain_loads {net} {
   return $found
 }
 
-# ports behind port buffers
+# ports behind buffers and inverters
 proc ports_behind {net} {
   set ports {}
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
     lappend ports {*}[lmap port [$net getBTerms] {$port getName}]
     set next "NULL"
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }

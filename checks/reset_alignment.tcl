@@ -58,6 +58,27 @@ if {[llength $async_flops] == 0} {
   exit 1
 }
 
+# a buffer or inverter whose loads, through more buffers and inverters, are
+# all scan inputs carries only the chain, which timing repair may hang on the
+# first plain stage's output beside the second stage
+proc scan_only {cell} {
+  if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+    return 0
+  }
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property $load lib_pin_name] ne "SI" && ![scan_only [get_cells -of_objects $load]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # endpoints reached through a set or clear arc
 set path_ends [find_timing_paths -through $async_pins -unconstrained \
   -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -86,9 +107,10 @@ foreach path_end $path_ends {
           continue
         }
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
-          if {[get_property $load lib_pin_name] ne "SI"} {
-            lappend loads $load
+          if {[get_property $load lib_pin_name] eq "SI" || [scan_only [get_cells -of_objects $load]]} {
+            continue
           }
+          lappend loads $load
         }
       }
       set outputs {}
