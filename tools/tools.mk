@@ -42,20 +42,23 @@ $(SYNTH_DIR)/width_%/lane_aggregator.v: $(SYNTH_INPUTS)
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_NAME ?= synth
 EQUIV_BUDGET_S ?= 1800
+# the libraries of the netlist's cells, one file a line; a layout whose repair
+# took other thresholds than synthesis names its own list
+EQUIV_LIBERTY ?= $(SYNTH_DIR)/liberty.txt
 EQUIV_RUN_DIR = $(realpath $(SYNTH_DIR))
 EQUIV_DIR = equiv_$(EQUIV_NAME)
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(SYNTH_DIR)/$(EQUIV_DIR)
 	mkdir -p $(SYNTH_DIR)/$(EQUIV_DIR)
-	$(GATESYN) ref --top lane_aggregator $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) \
+	$(GATESYN) ref --top lane_aggregator $$(sed 's/^/--lib /' $(EQUIV_LIBERTY)) \
 	  -G CROSSBAR_BLOCKS=$(CROSSBAR_BLOCKS) --remove-port scan_out \
 	  --findings $(SYNTH_DIR)/$(EQUIV_DIR)/findings.txt \
 	  -o $(SYNTH_DIR)/$(EQUIV_DIR)/reference.v $(SYNTH_RTL) > $(SYNTH_DIR)/$(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/$(EQUIV_DIR)/reference.log; exit 1; }
 	python3 tools/remove_port.py scan_out $(EQUIV_NETLIST) $(SYNTH_DIR)/$(EQUIV_DIR)/netlist.v
 	sed -e 's|@DIR@|$(EQUIV_DIR)|g' -e 's|@THREADS@|$(TOOL_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
-	  -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd, -)|" \
+	  -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(EQUIV_LIBERTY) | paste -sd, -)|" \
 	  tools/eqcheck.job > $(SYNTH_DIR)/$(EQUIV_DIR).job
 	cd $(EQUIV_RUN_DIR) && $(EQCHECK) --config $(EQUIV_DIR).job > $(EQUIV_DIR)/run.log 2>&1 \
 	  || { tail -n 20 $(EQUIV_DIR)/run.log; exit 1; }
