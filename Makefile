@@ -54,7 +54,7 @@ CI_DIR := build/signoff/ci
 PLACED_NETLIST := $(FLOW_BUILD)/place.v
 
 .PHONY: test ci-function ci-sim ci-layout ci-equiv ci-early ci-resets
-test: ci-function ci-sim ci-layout eco-ci-sim
+test: ci-function ci-sim ci-layout eco-ci-sim fast-ci
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
@@ -103,3 +103,4 @@ include flow/gating.mk
 include tb/bench.mk
 include flow/reports.mk
 include eco/eco.mk
+include fast/fast.mk

@@ -207,3 +207,81 @@ router's detailed route ended with no violation and the layout picture of
 the README is drawn from the ECO layout (E6); and the ECO added 442 cells,
 removed 216 and rerouted 1,200 nets by the sign-off command's count, within
 its goals (E7).
+
+Speed grade
+-----------
+
+The speed grade plan was reviewed against the requirements, the plan and the
+timing of release 1.2 at 0.800 ns (run 12), before the grade's layout was
+final. The reviewer read the reports, the constraints and the RTL, and ran no
+tool. Rows S1 to S9 are its findings. Rows S10 to S12 come from a reading of
+the plan against release 1.2's figures, and were fixed before the plan was
+written. The fixes are in the Speed grade plan and, where named, in the
+grade's make file, constraints and sign-off configuration.
+
+====  =================================  ========  ==============================  ==================================
+id    failing case                       severity  fix                             covered by
+====  =================================  ========  ==============================  ==================================
+S1    Only the inputs were said to       moderate  Budgets inside the block of     Sign-off ``slack`` of the grade;
+      lose the 141 ps of period, and               203, 302 and 322 ps for         each port group's worst slack in
+      the input budget was given as                ``rx_*``, ``row_*`` and         runs 13 and 15.
+      322 ps. Every port group loses               ``st_*``, with the binding
+      it, and ``rx_lane2_valid`` to                path of each.
+      the word gate's enable has
+      203 ps.
+S2    The budget table had no row for    moderate  Rows for each group, with       ``make fast-size`` (run 12)
+      the capture registers into the               their worst slack and failing   reports every group.
+      crossbar input registers, the                endpoints from run 12.
+      controller (-54.5 ps), the
+      crossbar (-35.6 ps) and the
+      request crossing (+86.7 ps,
+      down from +297.8).
+S3    The preamble gave 690 ps for       minor     670 ps on the slip loop,        Run 12.
+      logic on the slip loop, which                setup times of 18 to 57 ps,
+      loses 15.5 ps to skew, and 9%                and misses stated with the
+      of gain where the counter path               10 ps repair margin.
+      needs 10.7% at the flow's
+      margin.
+S4    The slip loop's row quoted         minor     Both slip groups are given,     ``checks/targets.tcl`` per lane
+      ``avail`` to ``bad_count``,                  ``avail`` to ``avail`` first.   on the grade's placement and
+      which changes only while                                                     final layout (runs 13 and 15).
+      locked, when no slip happens.
+S5    The check at placement could       moderate  Placement repair may take       ``make fast-ci`` in CI: design
+      count no SLVT cell, the grade                SLVT cells, so the count is     check, placement, floorplan and
+      was in no CI or sign-off                     real there (2.5% in run 13).    scan check, target check, resets,
+      target, CI had no reset check                ``fast-ci`` joins ``make        equivalence and ``--early``.
+      for it, and the grade's own                  test`` with a reset check,
+      bench runs used 0.941 ns.                    and the simulator runs take
+                                                   ``+period_ns=0.800``.
+S6    A goal of 0.83% lets the two       minor     The router's share scales by    Sign-off ``ir`` and goal
+      levels add to 2.006%: the                    1.25 / 1.0625 to 1.18%, and     ``ir_drop_pct`` of the grade.
+      router's share is 1.1765% and                the block's goal is 0.82%.
+      the block's 0.8235%.
+S7    Release 1.2's drop scaled to the   moderate  The drop is judged at global    Run 13: the global route
+      grade is 0.771%, and a new                   route and in the first          stage's solution and the first
+      placement moved the drop by 8%               sign-off run, with the grid     sign-off run's ``ir``.
+      on one grid, which would give                of run 09 with denser M7 as
+      0.832%.                                      the fallback.
+S8    The plan said the crossing         minor     The plan gives both sets of     Sign-off ``sdc`` and
+      bounds follow the period; they               bounds and why the shared       ``exceptions`` of the grade.
+      are typed in, and the shared                 ``shift`` bounds stand.
+      ``shift`` constraints keep 941
+      and 1,411 ps.
+S9    The plan quoted 219 hold           minor     702 cells, 0.86% of cell        Hold buffer share in
+      buffers for the release, which               area.                           ``checks/targets.tcl``.
+      is what one ECO stage added.
+S10   A period of 0.800 ns given as a    serious   The grade's design file gives   The grade's ``design`` and
+      plusarg of a 0.941 ns design                 ``core_clk`` 0.800 ns, and the  bench checks, and a drain of
+      file fails either the design                 plusargs stay release 1.2's.    480 Gbps (run 13).
+      check or the drain goal and the
+      power check.
+S11   The block's share of the drop      serious   Derived at the grade's current  Goal ``ir_drop_pct`` of 0.82%
+      was the 1.0% given for release               (S6).                           in the grade's sign-off.
+      1.2's 111 mA; at 130 mA the
+      router's part grows.
+S12   A grade patch in the ECO folder    serious   The grade's patches and make    ``make releases`` with
+      would be applied to release                  file live in ``fast/``.         ``record`` equal (run 15).
+      1.2's copy, change its netlist,
+      frozen list and figures, and
+      run in its CI bench.
+====  =================================  ========  ==============================  ==================================
