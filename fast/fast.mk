@@ -179,3 +179,32 @@ fast-signoff-own: $(FAST_SIM_DIR)/workload.log
 	  SCAN_REPORT=$(FAST_FLOW_BUILD)/reports/scan_chains.txt
 	$(MAKE) --no-print-directory check-resets CHECK_BUILD=$(FAST_CHECKS) RESET_NETLIST=$(FAST_FINAL_NETLIST) \
 	  RESET_SDC=$(FAST_SDC)
+
+# DRC of the grade's GDS under further draws of the sign-off command's
+# windows, with the seeds taken in order from 1
+FAST_DRC_SEEDS ?= 1 2 3 4 5 6
+FAST_DRC_CORES ?= 6
+FAST_DRC_RUNS = $(sort $(wildcard build/signoff/lane_aggregator_fast/drc build/signoff/fast_drc_*/drc))
+
+.PHONY: fast-drc-seeds fast-drc-windows
+fast-drc-seeds: $(FAST_LAYOUT)/lane_aggregator.gds $(FAST_BUILD)/design.json
+	for seed in $(FAST_DRC_SEEDS); do \
+	  signoff run signoff/lane_aggregator_fast.toml --only drc --seed $$seed -j $(FAST_DRC_CORES) \
+	    --out build/signoff/fast_drc_$$seed || exit 1; \
+	done
+
+# the windows that those runs and the grade's sign-off run drew, against the
+# die. It fails while a window has not been drawn.
+fast-drc-windows: $(FAST_FINAL_DEF) fast/drc_windows.py
+	$${PYTHON_EXE:-python3} fast/drc_windows.py --def $(FAST_FINAL_DEF) --out $(FAST_BUILD)/drc_windows.json \
+	  $(FAST_DRC_RUNS) | tee $(FAST_BUILD)/drc_windows.txt
+
+# a picture of the grade's layout for its run record, drawn as the README's
+FAST_PICTURE := runs/13_layout_fast.png
+
+.PHONY: fast-picture
+fast-picture: $(FAST_FINAL_DEF) $(FLOW_DIR)/picture.tcl
+	FLOW_PICTURE_DEF=$(FAST_FINAL_DEF) FLOW_PICTURE=$(FAST_PICTURE) FLOW_BUILD=$(FAST_FLOW_BUILD) \
+	FLOW_PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui $(FLOW_DIR)/picture.tcl > $(FAST_FLOW_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(FAST_FLOW_BUILD)/logs/picture.log; exit 1; }

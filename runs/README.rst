@@ -35,9 +35,15 @@ run  what                        commit   stage         WNS    TNS    hold   ove
 11   release 1.1 rebuilt         98f8d0b  sign-off      +85.3  0      +15.1  0         0      5,694
 11   release 1.2                 98f8d0b  sign-off      +84.8  0      +15.1  n/a       0      5,722
 11   DRC alone, 19 seeds         98f8d0b  sign-off      n/a    n/a    n/a    n/a       0      5,722
+12   release 1.2 at 0.800 ns     bb7b499  routed        -67.3  -7430  met    n/a       n/a    5,722
+13   grade, global route         bb7b499  global route  +39.2  0      +9.1   1 track   n/a    n/a
+13   grade, ECO stage            bb7b499  routed        +46.3  0      +16.0  1 track   0      5,733
+13   grade, sign-off             bb7b499  sign-off      +60.0  0      +13.0  1 track   0      5,733
 ===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
-Synthesis slack is by ideal clocks and fan-out wires before repair. The run
+Synthesis slack is by ideal clocks and fan-out wires before repair. Rows 12
+on are at 0.800 ns: run 12 times release 1.2's layout with the speed grade's
+constraints, and runs 13 on are the speed grade's own layout. The run
 11 rows of release 1.2 are the ECO layout. Its incremental global route
 prints no overflow figure, so that column is n/a; its detailed route ended
 with no violation. Cell area excludes the 10,534 um2 of macros. Global route figures are the stage's own,
