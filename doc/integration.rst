@@ -44,6 +44,26 @@ can tell the two releases apart by a read of 0x018. No other register, field
 or reset value moves. The port timing of release 1.2 is given in the run
 record of its release in runs/.
 
+Release 1.3 is a speed grade of release 1.2 for a router whose core clock
+runs at 1.25 GHz (0.800 ns). Its function, register map, outline, ports, pin
+shapes and order, macros and their places, supply pins and absolute port
+budgets are release 1.2's, and ``make fast-views`` writes its views, of the
+same kinds and made the same way, in build/fast/views/. Its cells and wires
+differ, so its GDS, netlist and timing views are its own.
+
+==================  ===================  ===================================
+router clock        release              views
+==================  ===================  ===================================
+1.0625 GHz          1.2                  build/eco/views/ (``make
+                                         eco-views``)
+1.25 GHz            1.3 (speed grade)    build/fast/views/ (``make
+                                         fast-views``)
+==================  ===================  ===================================
+
+The speed grade also serves a router clock of 1.0625 GHz, with more slack,
+but its power is then that of the faster cells at the lower rate, and its
+hold margin is the one given below.
+
 Orientation
 -----------
 
@@ -87,7 +107,8 @@ Clocks
 clock           period      notes
 ==============  ==========  ==================================================
 ``core_clk``    0.941 ns    enters on the north edge; the block builds its own
-                            tree, including the SRAM clock pins
+                            tree, including the SRAM clock pins. 0.800 ns in
+                            the speed grade
 ``apb_pclk``    10 ns       enters on the south edge, asynchronous to
                             ``core_clk``
 both in shift   10 ns       scan shift
@@ -157,6 +178,18 @@ In N, lane 0's pins are the southmost of the west edge and lane 2's the
 northmost, in the order of the PHY. Each lane's valid pin lies beside its data
 pins.
 
+The speed grade keeps these budgets in absolute terms, so at 0.800 ns the
+block has 141 ps less inside it on each port path. Its worst slack at SS by
+port group, from the ECO stage's extraction of the grade's layout (run 13):
+
+==========  ============  ===========================================
+ports       worst slack   path
+==========  ============  ===========================================
+``rx_*``    +108.6 ps     lane valid to the enable of its word gate
+``row_*``   +71.6 ps      output register to ``row_*``
+``st_*``    +90.1 ps      status register to ``st_*``
+==========  ============  ===========================================
+
 Hold margin
 -----------
 
@@ -179,6 +212,9 @@ run                         release run at commit 5509525 (run 07)
 
 The port paths are timed with no minimum delay outside the block, so the
 router's own delay up to a pin adds to their slack.
+
+The speed grade leaves +13.0 ps at FF in both modes, from ``rx_lane2_data[9]``
+to lane 2's input word register, at the same kind of port path (run 13).
 
 Hand-off constraints
 --------------------
@@ -290,7 +326,26 @@ VSS    0.57% (4.0 mV)             1.0% (7.0 mV)    1.0% (7.0 mV)
 
 Each copy draws 77.5 mW in the workload window of that run, of which the
 macros draw 66.2 mW, so the router feeds 111 mA a rail into each copy,
-spread over its M9 straps. The drop and the power rest on the macros'
+spread over its M9 straps.
+
+The speed grade draws more, because the workload's energy per cycle stays
+and the cycle is shorter. Either grade drops into the same grid of the
+router, whose drop to the M9 pins scales with the current, so the split is
+derived again at each grade's current. The grade's goal on its own drop is
+0.82% a rail, rounded down from the 0.8235% that the router leaves at
+1.25 GHz:
+
+=====================  ========  =========  ===============  ===============  =============
+grade                  power     current    router's share   block's share    block's drop,
+                                 a rail                                       worse rail
+=====================  ========  =========  ===============  ===============  =============
+1.0625 GHz (1.1, 1.2)  77.5 mW   111 mA     1.0%             1.0%             0.66%
+1.25 GHz (1.3)         91.0 mW   130 mA     1.18%            0.82%            0.79%
+=====================  ========  =========  ===============  ===============  =============
+
+The grade's figures are those of run 13. At 0.800 ns the testbench's pattern
+carries about 141 Gbps, not the router's 120 Gbps, so its power and drop are
+upper figures. The drop and the power rest on the macros'
 typical-only models and are estimates. Release 1.0 dropped 1.76% on VDD and
 1.43% on VSS and left the router 0.24% and 0.57%. Its supply pins are the
 same as release 1.1's.

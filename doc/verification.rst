@@ -180,6 +180,41 @@ patched RTL whose writes to 0x018 reach the control registers without
 strobes, so the register is never cleared. The run fails on a read of 0x018
 in its known-skew steps.
 
+Speed grade runs
+----------------
+
+The speed grade (release 1.3) is judged by release 1.2's testbench and
+reference model, unchanged: the grade's design file names the same patched
+copy of the bench and model and the same twelve runs, and gives ``core_clk``
+a period of 0.800 ns, which the sign-off command hands to every run as
+``+period_ns``. The simulator's runs of the grade (``make fast-sim``) take the
+same plusarg. The grade has no RTL patch of its own, so its RTL is release
+1.2's, and the marker-to-row latency that the bench compares with the model
+is release 1.2's cycle for cycle.
+
+==========================  ==============================================
+check                       result, run 13
+==========================  ==============================================
+bench, sign-off command     every run passes; 10,237 cycles compared
+bench, simulator            every run passes at ``+period_ns=0.800``
+``row_gbps``                223.4 Gbps in ``workload``
+``drain_gbps``              480.0 Gbps, one row a cycle at 0.800 ns
+coverage                    99.3% of lines and 98.6% of branches
+mutants                     30 of 30 over all modules, 19 of 20 in
+                            control logic, the survivor being the one of
+                            release 1.1 (section "Surviving mutants")
+gate-level simulation       every run passes on the synthesized and routed
+                            netlists
+equivalence                 synthesized and routed netlists equal to the
+                            patched RTL with ``scan_en`` held at 0; the
+                            placed netlist too, in CI
+==========================  ==============================================
+
+The PHY pattern of the testbench counts in cycles, so at 0.800 ns the
+workload carries about 141 Gbps instead of 120, and the rates above scale
+with the clock. The grade's power, measured in that run's window, is
+therefore an upper figure for the router's 120 Gbps.
+
 Marker-to-row latency
 ---------------------
 
