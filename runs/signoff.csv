@@ -35,3 +35,21 @@ lane_aggregator_eco,setup_slack_ns,0.084751
 lane_aggregator_eco,synth_cells,27642
 lane_aggregator_eco,timed_endpoints,51772
 lane_aggregator_eco,wire_length_um,275118
+lane_aggregator_fast,bench_cycles,10237
+lane_aggregator_fast,bench_drain_gbps,480
+lane_aggregator_fast,bench_power_end_ns,3061
+lane_aggregator_fast,bench_power_start_ns,662
+lane_aggregator_fast,bench_row_gbps,223.4
+lane_aggregator_fast,cell_area_um2,5732.74
+lane_aggregator_fast,core_area_um2,27006.3
+lane_aggregator_fast,die_area_um2,27727
+lane_aggregator_fast,excepted_endpoints,1508
+lane_aggregator_fast,exceptions,26
+lane_aggregator_fast,hold_slack_ns,0.013017
+lane_aggregator_fast,max_delays_ns,4.352
+lane_aggregator_fast,period_ns,0.8
+lane_aggregator_fast,power_mw,91.0487
+lane_aggregator_fast,setup_slack_ns,0.06002
+lane_aggregator_fast,synth_cells,27733
+lane_aggregator_fast,timed_endpoints,51772
+lane_aggregator_fast,wire_length_um,273913
