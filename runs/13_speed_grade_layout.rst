@@ -118,18 +118,25 @@ cell area                      5,722.5 um2           5,732.7 um2
 wire length                    275,118 um            273,913 um
 power, workload window         77.55 mW              91.05 mW
 leakage power                  2.33 mW               2.34 mW
-IR drop, worse rail            0.66% (4.59 mV)       0.79% (5.56 mV)
+IR drop, VDD                   0.66% (4.59 mV)       0.73% (5.08 mV)
+IR drop, VSS                   0.57% (4.01 mV)       0.79% (5.56 mV)
 clock latency, mean            266 ps                305 ps
 clock skew                     20.8 ps               20.6 ps
 port register skew             12.5 ps               11.8 ps
 ``drain_gbps``                 408.1                 480.0
 =============================  ====================  ====================
 
-The drop rose by the current, 1.17 times, and a little more. It stays under
-the grade's goal of 0.82% by 0.025 points, which the drop goal of the sign-off
-run holds. The power and drop rest on the macros' typical-only models and
-are estimates, and at 0.800 ns the workload carries about 141 Gbps, so they
-are upper figures for the router's 120 Gbps.
+The drop on VDD rose 1.11 times, and its worst point moved from a clock buffer
+at (56.3, 52.1) um in release 1.2 to lane 1's ``u_bank1_sb`` macro. The drop
+on VSS rose 1.39 times, more than the current's 1.17, and its worst point
+moved from lane 1's macro clock buffer to lane 0's (``macro_clock_0_3`` at
+(56.5, 52.4) um), beside the clock buffer that was VDD's worst point before.
+Clock power rose from 2.37 to 3.02 mW. Why the VSS rail gained more than the
+current was not analysed further (``make ir-diagnosis`` was not run on the
+grade). It stays under the grade's goal of 0.82% by 0.025 points, which the
+drop goal of the sign-off run holds. The power and drop rest on the macros'
+typical-only models and are estimates, and at 0.800 ns the workload carries
+about 141 Gbps, so they are upper figures for the router's 120 Gbps.
 
 What was not run: the DRC deck ran on the 57 windows of the default draw
 only (run 14 adds seeds). The ``record`` check needs the level's figures,
