@@ -131,12 +131,17 @@ at (56.3, 52.1) um in release 1.2 to lane 1's ``u_bank1_sb`` macro. The drop
 on VSS rose 1.39 times, more than the current's 1.17, and its worst point
 moved from lane 1's macro clock buffer to lane 0's (``macro_clock_0_3`` at
 (56.5, 52.4) um), beside the clock buffer that was VDD's worst point before.
-Clock power rose from 2.37 to 3.02 mW. Why the VSS rail gained more than the
-current was not analysed further (``make ir-diagnosis`` was not run on the
-grade). It stays under the grade's goal of 0.82% by 0.025 points, which the
-drop goal of the sign-off run holds. The power and drop rest on the macros'
-typical-only models and are estimates, and at 0.800 ns the workload carries
-about 141 Gbps, so they are upper figures for the router's 120 Gbps.
+Clock power rose from 2.37 to 3.02 mW. ``make ir-diagnosis`` on this run puts
+the VSS worst point in the channel between lane 0's macros, where the buffers
+of the macro clocks stand. In the router's solution of the same grid (5.79 mV
+there, 0.83%), 2.0 mV of it lies on M1 and M2 around the buffer, 0.7 mV on M5
+and 1.4 mV on M6, so the drop is local to a strong clock buffer (``BUFx12f``)
+in the same place and of the same size as in release 1.2, whose power rose
+1.17 times with the clock. The denser M7 of the fallback grid would not reach
+the M1 and M2 part. It stays under the grade's goal of 0.82% by 0.025 points,
+which the drop goal of the sign-off run holds. The power and drop rest on the
+macros' typical-only models and are estimates, and at 0.800 ns the workload
+carries about 141 Gbps, so they are upper figures for the router's 120 Gbps.
 
 What was not run: the DRC deck ran on the 57 windows of the default draw
 only (run 14 adds seeds). The ``record`` check needs the level's figures,
