@@ -39,6 +39,7 @@ run  what                        commit   stage         WNS    TNS    hold   ove
 13   grade, global route         bb7b499  global route  +39.2  0      +9.1   1 track   n/a    n/a
 13   grade, ECO stage            bb7b499  routed        +46.3  0      +16.0  1 track   0      5,733
 13   grade, sign-off             bb7b499  sign-off      +60.0  0      +13.0  1 track   0      5,733
+14   grade, DRC alone, 6 seeds   bb7b499  sign-off      n/a    n/a    n/a    n/a       0      5,733
 ===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Rows 12
