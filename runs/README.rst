@@ -40,6 +40,9 @@ run  what                        commit   stage         WNS    TNS    hold   ove
 13   grade, ECO stage            bb7b499  routed        +46.3  0      +16.0  1 track   0      5,733
 13   grade, sign-off             bb7b499  sign-off      +60.0  0      +13.0  1 track   0      5,733
 14   grade, DRC alone, 6 seeds   bb7b499  sign-off      n/a    n/a    n/a    n/a       0      5,733
+15   release 1.1 rebuilt         b05a5bb  sign-off      +85.3  0      +15.1  0         0      5,694
+15   release 1.2 rebuilt         b05a5bb  sign-off      +84.8  0      +15.1  n/a       0      5,722
+15   release 1.3                 b05a5bb  sign-off      +60.0  0      +13.0  1 track   0      5,733
 ===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Rows 12
@@ -59,7 +62,8 @@ sign-off goals hold. An RTL change after the freeze names its reason from a
 report, a review or a failing test in its commit message. One followed: the
 clock gates of the lane front ends (commit 1e93631, Design review, row L4),
 which left the outline as it was. Release 1.2 changes the RTL
-only by the patch in eco/, applied to a copy in the build folder.
+only by the patch in eco/, applied to a copy in the build folder, and release
+1.3 uses that copy as it is.
 
 =========================  ====================================
 item                       value
