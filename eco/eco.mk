@@ -2,7 +2,9 @@
 ECO_DIR := eco
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+# release 1.2's own patches, by name and in this order, so that a patch of a
+# later release in eco/ stays out of it and out of the grade
+ECO_PATCHES := $(ECO_DIR)/bench.patch $(ECO_DIR)/rtl.patch
 ECO_SOURCES := $(sort $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
   $(wildcard tb/*.sv tb/*.v) tb/bench.f design.json)
 
