@@ -216,7 +216,8 @@ timing of release 1.2 at 0.800 ns (run 12), before the grade's layout was
 final. The reviewer read the reports, the constraints and the RTL, and ran no
 tool. Rows S1 to S9 are its findings. Rows S10 to S12 come from a reading of
 the plan against release 1.2's figures, and were fixed before the plan was
-written. The fixes are in the Speed grade plan and, where named, in the
+written. Row S13 comes from a reading of release 1.3's record after its
+release, and is fixed for the release of release 1.4. The fixes are in the Speed grade plan and, where named, in the
 grade's make file, constraints and sign-off configuration.
 
 ====  =================================  ========  ==============================  ==================================
@@ -284,4 +285,88 @@ S12   A grade patch in the ECO folder    serious   The grade's patches and make 
       1.2's copy, change its netlist,
       frozen list and figures, and
       run in its CI bench.
+S13   The grade's outline, pins and      moderate  The grade's configuration       Sign-off ``frozen`` of the grade
+      macro places were said to equal              keeps ``ports``, ``pins``,      and ``make fast-check-macros``,
+      release 1.2's, but the                       ``pin_order`` and ``outline``   which fails on a moved macro, in
+      comparison was an unkept Python              against release 1.2's final     run 17.
+      session, so no check holds them.             DEF, and the floorplan check
+                                                   compares the macros' places
+                                                   with release 1.2's.
+====  =================================  ========  ==============================  ==================================
+
+Release 1.4 spare cells
+-----------------------
+
+The spare cell plan was reviewed against the requirements and release 1.2's
+layout, netlist, parasitics and Liberty, before the spare stage was final.
+The reviewer worked a one-bit register change and a lock-counter fix through
+the nearest spares with their own scripts and ran no place-and-route,
+timing or sign-off tool. Rows P1 to P9 are its findings. Rows P10 to P12
+come from a reading of the plan against the sign-off command's rules and
+release 1.2's files, and were taken into the plan before it was reviewed.
+
+====  =================================  ========  ==============================  ==================================
+id    failing case                       severity  fix                             covered by
+====  =================================  ========  ==============================  ==================================
+P1    The reach formula took a 20 ps     serious   The reach comes from a trial    ``make spare-layout``: the trial's
+      input slew and no derate, and                on release 1.2's database, a    table and each register's reach
+      gave 23.1 um. With the slow                  spare on the five least-slack   (run 16). The spare check holds
+      edges at the end of the wires                control registers at 0 to       every register to it.
+      and the 5% derate a detour at                40 um, and each register gets
+      23.1 um adds 98 to 111 ps                    its own reach from its slack,
+      against the 63.7 ps budget.                  12.0 um at the least.
+P2    One gate of each kind a cluster    serious   Clusters of 15 cells with two   The spare check's count by type
+      cannot build a 6-bit compare                 NAND2, NOR2 and XOR2, and       and set (run 16).
+      within reach of lane 2's                     groups with a clear gate and
+      ``bad_count``, and a field with              a read select a bit.
+      a clear and read-back needs
+      about five cells a bit, not
+      one or two.
+P3    The change procedure named         serious   A change is a netlist patch     The plan, section "How a change
+      ``eco/cones.py``, which needs a              on spare cells, proved by the   in metal alone is made". No
+      new register and copies whole                equivalence check against the   change is made in release 1.4.
+      input cones (324 cells for                   patched RTL.
+      ``locked``) with cell types that
+      no spare has.
+P4    An inverter on a flop's data and   moderate  The reset-value row takes a     The plan's table. No change is
+      output paths does not change its             NAND2 or NOR2 with the clear.   made in release 1.4.
+      reset value, since the core
+      flops reset through their data
+      input.
+P5    A group flop put on a chain gets   moderate  The change joins the group      The plan's procedure, step 3.
+      no clock in shift mode, because              gate's test enable to the       The scan shift check of the
+      its gate's test enable stays                 scan enable with the flops'.    changed release.
+      tied low.
+P6    The groups sat at the mean of      moderate  Groups over the west and east   The spare stage's report of group
+      the control registers, 31 to                 halves of the response          places (run 16).
+      33 um from some fields, and the              registers, where a field is
+      check held only clusters.                    read back, and one over the
+                                                   controller. The plan says a
+                                                   far field uses cluster flops.
+P7    The fill is 7,856 um2 of decap     minor     The plan says the spares take   Sign-off ``ir`` and the spare
+      in 8,280, and a group takes                  decap's place and gives the     stage's count of fill that gave
+      about a third of the free sites              group's share.                  way (run 16).
+      of its windows, not 3%.
+P8    The leaf load left out the FF      minor     Up to 4.4 fF, 5.5 ps at SS      The stage's clock arrival change
+      pin capacitance and the M5                   and 2.8 ps at FF on a           on every touched leaf, and
+      wire: up to 4.4 fF and 2.8 ps at             ``BUFx4``.                      sign-off hold (run 16).
+      FF, not 3.8 fF and 2.3 ps.
+P9    The floorplan check fails on a     minor     None. The floorplan check       The spare check holds every
+      spare flop, which is on no chain             runs on placement, before the   spare's scan input and enable to
+      and whose scan enable is tied.               spares, and never on release    its tie (run 16).
+                                                   1.4.
+P10   A spare flop or clock gate with    serious   Spares are clocked from their   Sign-off ``constrained``,
+      a tied clock pin fails                       nearest leaf, excepted from     ``slack`` and ``frozen`` of
+      ``constrained``, which lists                 ``clock_tree`` by name, and     release 1.4, and hold of at
+      every register clock pin that no             the group gates pass the        least 10 ps at FF (run 16).
+      clock reaches.                               clock.
+P11   One flop a cluster cannot build    serious   Flop groups of 12 under one     The spare check's count by type
+      a field, and release 1.2's field             gate beside the response        and set (run 16).
+      was 10 flops within about 25 um              registers and the controller.
+      of one gate.
+P12   A later release's patch in eco/    serious   Release 1.2's make file names   ``make releases`` and ``make
+      would be applied to release                  its two patches, and release    fast-signoff`` with ``record``
+      1.2 by pattern, change its                   1.4 has none.                   equal (run 17).
+      netlist, frozen list and record,
+      and enter the grade.
 ====  =================================  ========  ==============================  ==================================
