@@ -163,11 +163,12 @@ FAST_CHECKS := $(FAST_BUILD)/checks/final
 FAST_SIGNOFF_FLAGS ?=
 
 .PHONY: fast-signoff fast-signoff-own
-fast-signoff: fast-views fast-sim
+# the frozen check compares the grade with release 1.2's layout
+fast-signoff: fast-views fast-sim $(ECO_LAYOUT)/lane_aggregator.def
 	signoff run signoff/lane_aggregator_fast.toml $(FAST_SIGNOFF_FLAGS) --out build/signoff/lane_aggregator_fast
 	$(MAKE) --no-print-directory fast-signoff-own
 
-fast-signoff-own: $(FAST_SIM_DIR)/workload.log
+fast-signoff-own: $(FAST_SIM_DIR)/workload.log fast-check-macros fast-check-macros-bad
 	$(MAKE) --no-print-directory check-targets CHECK_BUILD=$(FAST_CHECKS) TARGETS_DEF=$(FAST_FINAL_DEF) \
 	  TARGETS_SPEF=$(FAST_LAYOUT)/lane_aggregator.spef TARGETS_SDC=$(FAST_SDC) \
 	  TARGETS_NETLISTS="$(FAST_NETLIST) $(FAST_FINAL_NETLIST)" READ_PATH_LOGS=$(FAST_SIM_DIR)/workload.log
@@ -179,6 +180,26 @@ fast-signoff-own: $(FAST_SIM_DIR)/workload.log
 	  SCAN_REPORT=$(FAST_FLOW_BUILD)/reports/scan_chains.txt
 	$(MAKE) --no-print-directory check-resets CHECK_BUILD=$(FAST_CHECKS) RESET_NETLIST=$(FAST_FINAL_NETLIST) \
 	  RESET_SDC=$(FAST_SDC)
+
+# the grade's macros in release 1.2's places, names, masters and orientations
+FAST_MACRO_CHECK = python3 $(FAST_DIR)/macro_places.py --reference $(ECO_LAYOUT)/lane_aggregator.def
+
+.PHONY: fast-check-macros fast-check-macros-bad
+fast-check-macros: $(FAST_FINAL_DEF) $(ECO_LAYOUT)/lane_aggregator.def
+	$(FAST_MACRO_CHECK) --def $(FAST_FINAL_DEF)
+
+# the check must fail on a copy whose lane 0 bank 0 payload macro is one
+# row higher
+fast-check-macros-bad: $(FAST_FINAL_DEF) $(ECO_LAYOUT)/lane_aggregator.def
+	mkdir -p $(FAST_CHECKS)/macros_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"(u_bank0_lo\.u_macro fakeram_256x64 \+ FIXED \( \d+ )(\d+)", \
+	    lambda m: m.group(1) + str(int(m.group(2)) + 270), text, count=1), end="")' \
+	  $(FAST_FINAL_DEF) > $(FAST_CHECKS)/macros_bad/lane_aggregator.def
+	! cmp -s $(FAST_FINAL_DEF) $(FAST_CHECKS)/macros_bad/lane_aggregator.def
+	! $(FAST_MACRO_CHECK) --def $(FAST_CHECKS)/macros_bad/lane_aggregator.def > $(FAST_CHECKS)/macros_bad/check.log
+	grep '^FAIL .*u_bank0_lo.u_macro is ' $(FAST_CHECKS)/macros_bad/check.log
+	@echo "macro places bad input: PASS, the check failed on it"
 
 # DRC of the grade's GDS under further draws of the sign-off command's
 # windows, with the seeds taken in order from 1

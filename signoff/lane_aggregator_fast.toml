@@ -125,3 +125,10 @@ max = 0.82
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# the grade takes release 1.2's place in the router, so it keeps release
+# 1.2's ports, pin shapes, pin order and outline, against release 1.2's final
+# layout, which make rebuilds as build/eco/layout
+[frozen]
+start = "build/eco/layout/lane_aggregator.def"
+keep = ["ports", "pins", "pin_order", "outline"]
