@@ -446,12 +446,16 @@ foreach net [$block getNets] {
   set sinks {}
   set plain 1
   set least 1e6
+  set gate_sinks 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
       set driver $inst
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
       lappend sinks [center $inst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gate_sinks
+      }
       if {[info exists register_slack([$inst getName])]} {
         set least [expr {min($least, $register_slack([$inst getName]))}]
       }
@@ -469,7 +473,7 @@ foreach net [$block getNets] {
   }
   lassign [clock_source $net] source gates
   if {$source eq $core_clock} {
-    lappend leaves [list $net $driver $sinks [lindex $gates 0]]
+    lappend leaves [list $net $driver $sinks [lindex $gates 0] $gate_sinks]
   }
 }
 set ungated [llength [lsearch -all -index 3 -exact $leaves {}]]
@@ -525,7 +529,8 @@ foreach leaf $leaves {
   }
 }
 
-# each cluster takes the nearest free leaf by its closest sink. A group's
+# each cluster takes the nearest free leaf of flops by its closest sink,
+# since a leaf that clocks gates is drawn early by a gate's delay. A group's
 # gate takes the nearest free ungated leaf whose arrival, with a release
 # gate's delay, falls within spare_group_skew of the registers' mean, so
 # that the group's flops are clocked close to the rest of the tree. The
@@ -545,8 +550,8 @@ foreach set [concat $groups $clusters] {
   set best {}
   set best_gap {}
   foreach leaf $leaves {
-    lassign $leaf net driver sinks gate
-    if {[dict exists $taken [$net getName]]} {
+    lassign $leaf net driver sinks gate gate_sinks
+    if {[dict exists $taken [$net getName]] || ($region ne "group" && $gate_sinks > 0)} {
       continue
     }
     if {$region eq "group" && ($gate ne {} ||
@@ -726,8 +731,16 @@ write_spef $build_dir/spares.spef
 read_parasitics $build_dir/spares.spef
 set arrivals_after [leaf_arrivals $leaf_choice]
 
-# group flops against the release's registers, at SS
+# group flops against the release's registers, at SS, and the spread over
+# every flop, spares included
 set register_arrival_after [register_arrival $block]
+set flop_arrivals {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend flop_arrivals [list [arrival [$inst getName]/CLK] [$inst getName]]
+  }
+}
+set flop_arrivals [lsort -real -index 0 $flop_arrivals]
 set group_arrivals {}
 foreach group $groups {
   lassign $group prefix region site members
@@ -805,6 +818,7 @@ puts $stream [format "clock arrival at SS: release registers %.1f ps on average 
 foreach item $group_arrivals {
   puts $stream [format "  %s flops %.1f to %.1f ps, from a leaf at %.1f ps before" {*}$item]
 }
+puts $stream [format "  every flop: %.1f ps (%s) to %.1f ps (%s)" {*}[lindex $flop_arrivals 0] {*}[lindex $flop_arrivals end]]
 puts $stream "nets routed again: [llength $changed_nets]"
 foreach net [lsort [lmap net $changed_nets {$net getName}]] {
   puts $stream "  $net"
