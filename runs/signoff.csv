@@ -53,3 +53,21 @@ lane_aggregator_fast,setup_slack_ns,0.06002
 lane_aggregator_fast,synth_cells,27733
 lane_aggregator_fast,timed_endpoints,51772
 lane_aggregator_fast,wire_length_um,273913
+lane_aggregator_spare,bench_cycles,9840
+lane_aggregator_spare,bench_drain_gbps,408.1
+lane_aggregator_spare,bench_power_end_ns,3601
+lane_aggregator_spare,bench_power_start_ns,778
+lane_aggregator_spare,bench_row_gbps,189.9
+lane_aggregator_spare,cell_area_um2,5809.87
+lane_aggregator_spare,core_area_um2,27006.3
+lane_aggregator_spare,die_area_um2,27727
+lane_aggregator_spare,excepted_endpoints,1508
+lane_aggregator_spare,exceptions,26
+lane_aggregator_spare,hold_slack_ns,0.014136
+lane_aggregator_spare,max_delays_ns,2.352
+lane_aggregator_spare,period_ns,0.941
+lane_aggregator_spare,power_mw,77.6893
+lane_aggregator_spare,setup_slack_ns,0.084529
+lane_aggregator_spare,synth_cells,27642
+lane_aggregator_spare,timed_endpoints,51772
+lane_aggregator_spare,wire_length_um,276102
