@@ -145,3 +145,14 @@ spare-ci-design: $(ECO_SRC)/design.json
 
 spare-ci-early: $(ECO_SYNTH_NETLIST)
 	signoff run signoff/lane_aggregator_spare.toml --early $(ECO_SYNTH_NETLIST) --out $(SPARE_CI_DIR)/early
+
+# a picture of the spares for the run record: control clusters, datapath
+# clusters and flop groups in three colours over the routed block
+SPARE_PICTURE := runs/16_layout_spare.png
+
+.PHONY: spare-picture
+spare-picture: $(SPARE_LAYOUT)/lane_aggregator.def $(SPARE_DIR)/picture.tcl
+	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$(SPARE_PICTURE) SPARE_REACH_REPORT=$(SPARE_FLOW)/reports/spares.txt \
+	FLOW_PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui $(SPARE_DIR)/picture.tcl > $(SPARE_FLOW)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(SPARE_FLOW)/logs/picture.log; exit 1; }
