@@ -43,9 +43,22 @@ run  what                        commit   stage         WNS    TNS    hold   ove
 15   release 1.1 rebuilt         b05a5bb  sign-off      +85.3  0      +15.1  0         0      5,694
 15   release 1.2 rebuilt         b05a5bb  sign-off      +84.8  0      +15.1  n/a       0      5,722
 15   release 1.3                 b05a5bb  sign-off      +60.0  0      +13.0  1 track   0      5,733
+16   spare stage, build 1        work     routed        +70.1  0      +13.2  n/a       0      5,782
+16   spare stage, build 3        work     routed        +67.2  0      +14.6  n/a       0      5,810
+16   spare stage, build 4        work     sign-off      +84.5  0      +14.1  n/a       0      5,810
+16   build 5, gatesim killed     a17821d  sign-off      +84.5  0      +14.1  n/a       0      5,810
+17   release 1.4, --record       192216c  sign-off      +84.5  0      +14.1  n/a       0      5,810
+17   release 1.1 rebuilt         a17821d  sign-off      +85.3  0      +15.1  0         0      5,694
+17   release 1.2 rebuilt         a17821d  sign-off      +84.8  0      +15.1  n/a       0      5,722
+17   release 1.3 rebuilt         a17821d  sign-off      +60.0  0      +13.0  1 track   0      5,733
+17   release 1.4                 213c704  sign-off      +84.5  0      +14.1  n/a       0      5,810
+17   release 1.4, DRC seeds      213c704  sign-off      n/a    n/a    n/a    n/a       0      5,810
 ===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
-Synthesis slack is by ideal clocks and fan-out wires before repair. Rows 12
+Synthesis slack is by ideal clocks and fan-out wires before repair. Rows of
+run 16 marked work were built from the working tree before the spare stage
+was committed, and their routed rows give the spare stage's own slack on
+its extraction, which read +73.7 ps and +15.8 ps on release 1.2. Rows 12
 on are at 0.800 ns: run 12 times release 1.2's layout with the speed grade's
 constraints, and runs 13 on are the speed grade's own layout. The run
 11 rows of release 1.2 are the ECO layout. Its incremental global route
@@ -62,8 +75,8 @@ sign-off goals hold. An RTL change after the freeze names its reason from a
 report, a review or a failing test in its commit message. One followed: the
 clock gates of the lane front ends (commit 1e93631, Design review, row L4),
 which left the outline as it was. Release 1.2 changes the RTL
-only by the patch in eco/, applied to a copy in the build folder, and release
-1.3 uses that copy as it is.
+only by the patch in eco/, applied to a copy in the build folder, and
+releases 1.3 and 1.4 use that copy as it is.
 
 =========================  ====================================
 item                       value
