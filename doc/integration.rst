@@ -51,18 +51,64 @@ budgets are release 1.2's, and ``make fast-views`` writes its views, of the
 same kinds and made the same way, in build/fast/views/. Its cells and wires
 differ, so its GDS, netlist and timing views are its own.
 
+Release 1.4 is the 1.0625 GHz GDS with spare cells: release 1.2 with 633
+spare cells added in free sites of its base layers, as an ECO on its routed
+database with no release cell moved (Spare cell plan). Its function, register
+map, outline, ports, pin shapes and order, macros, supply pins and
+constraints are release 1.2's, and ``make spare-views`` writes its views, of
+the same kinds and made the same way, in build/spare/views/. It replaces
+release 1.2 at the router, and a later change to it can be made in metal
+alone (section "Spare cells").
+
 ==================  ===================  ===================================
 router clock        release              views
 ==================  ===================  ===================================
+1.0625 GHz          1.4 (with spares)    build/spare/views/ (``make
+                                         spare-views``)
 1.0625 GHz          1.2                  build/eco/views/ (``make
                                          eco-views``)
 1.25 GHz            1.3 (speed grade)    build/fast/views/ (``make
                                          fast-views``)
 ==================  ===================  ===================================
 
+The speed grade has no spare cells.
+
 The speed grade also serves a router clock of 1.0625 GHz, with more slack,
 but its power is then that of the faster cells at the lower rate, and its
 hold margin is the one given below.
+
+Spare cells
+-----------
+
+Release 1.4 holds 34 clusters of 15 LVT spare cells and three flop groups of
+41. A cluster has two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, two ``XOR2x1``, an ``SDFHx1``, an
+``ICGx1``, a ``TIELOx1`` and a ``TIEHIx1``. A flop group is an ``ICGx4``
+driving 12 ``SDFHx1``, with a ``NAND2x1`` and an ``AOI22x1`` a bit, three
+``TIELOx1`` and a ``TIEHIx1``. Every spare is named ``spare_``, with
+``c`` and the cluster's number or ``g`` and the group's, its kind and an index
+(``spare_c07_nand2_1``, ``spare_g0_flop_11``).
+
+Seventeen clusters stand over the control logic (the control registers, the
+alignment controller, the register slice and the lanes' lock and slip
+registers) and seventeen over the datapath, so that every register has a
+cluster within the distance at which a detour through a spare still meets
+its slack (Spare cell plan, section "Reach"). Two flop groups lie over the
+west and east halves of the control registers' read data registers, and one
+over the alignment controller. Their places are in the spare stage's report
+(``build/spare/flow/reports/spares.txt``).
+
+Every spare input is tied through the set's own tie cell, every output is
+open, and no spare flop is on a scan chain. Cluster flops and clock gates
+are clocked from their nearest leaf of flops of ``core_clk``, gated or not,
+and each group's gate from an ungated leaf, with its enable tied high so
+that the group's flops are clocked, 12 to 18 ps after the block's other
+registers at SS. A change in metal alone takes spares off their
+ties and wires them in, joins a used flop to its chain and a group gate's
+test enable to the scan enable, and routes the touched nets again, with no
+cell placed or moved (Spare cell plan, section "How a change in metal alone
+is made"). Its sign-off keeps ``base_layers`` against release 1.4's final
+DEF.
 
 Orientation
 -----------

@@ -166,9 +166,10 @@ data, scan and enable       a ``TIELOx1`` of the cluster or group, at most 40
 inputs of gates and flops   inputs a tie
 a group gate's enable       the group's ``TIEHIx1``
 outputs                     open, no net
-cluster flop and gate       the nearest leaf of ``core_clk``
+cluster flop and gate       the nearest leaf of flops of ``core_clk``
 clock
-group gate clock            the nearest ungated leaf of ``core_clk``
+group gate clock            the nearest ungated leaf of ``core_clk`` of the
+                            right arrival
 group flop clock            the group gate's output
 ==========================  ==================================================
 
@@ -176,12 +177,15 @@ No spare flop is on a scan chain: its scan input and scan enable are tied
 low. A leaf is a net driven by a clock buffer whose loads are all register or
 clock gate clock pins. Most of the block's registers sit behind clock gates,
 so of the 542 leaves of ``core_clk`` only 66 are ungated. A cluster therefore
-takes the nearest leaf, gated or not, and shares its neighbours' clock. A
-change that needs the free clock for a cluster flop moves its clock pin to
-an ungated leaf, in metal. The nearest leaf is the one with a sink closest
-to the cluster's centre, and a leaf takes at most one cluster or group. A
-leaf that clocks a register with less than 80 ps of setup slack at SS is left
-alone, because the added load moves its clock.
+takes the nearest leaf of flops, gated or not, and shares its neighbours'
+clock. A leaf that also clocks gates is drawn early by a gate's delay, so it
+is left out. A change that needs the free clock for a cluster flop moves its
+clock pin to an ungated leaf, in metal. The nearest leaf is the one with a
+sink closest to the cluster's centre, and a leaf takes at most one cluster
+or group. A leaf that clocks a register with less than 80 ps of setup slack
+at SS is left alone, because the added load moves its clock. A group's gate
+takes the nearest ungated leaf whose clock arrival at SS, with a release
+``ICGx4``'s delay, comes within 10 ps of the registers' mean.
 
 Every spare and tie instance is named ``spare_`` with its cluster or group,
 its kind and, where a kind has several, an index (for example
@@ -254,16 +258,25 @@ clock power                       about 0.2 mW for 4 fF of leaf load a cluster
                                   and the 36 group flops clocked every cycle,
                                   against 77.5 mW for the block
 clock leaves                      up to 4.4 fF, 5.5 ps at SS and 2.8 ps at FF
-                                  on a touched leaf
+                                  on a touched leaf. Run 16 measured up to
+                                  8.5 and 3.5 ps, on a group's leaf with 8.5 um
+                                  of new wire.
 hold                              a path captured on a touched leaf loses up to
                                   2.8 ps at FF, against 15.1 ps in run 11 and the
                                   goal of 10 ps. Only an end under the goal is
                                   repaired.
+group flops                       clocked a gate's delay after their leaf. No
+                                  ungated leaf is early enough to bring them to
+                                  the registers' mean, so they come 12 to 18 ps
+                                  after it at SS (run 16).
 setup                             a path launched from a touched leaf loses up to
                                   5.5 ps at SS. No touched leaf clocks a register
                                   with less than 80 ps.
 static drop                       0.3% more current, so well under 0.01% of
-                                  drop, against 0.66% and the block's 1.0%
+                                  drop, against 0.66% and the block's 1.0%.
+                                  Run 17 measured 0.68% on VDD, at the same
+                                  leaf buffer as release 1.2's worst point,
+                                  whose leaf took a cluster.
 fill and density                  87 um2 of the 8,280 um2 of fill, of which
                                   7,856 um2 is decap, so the spares take
                                   decap's place. A cluster takes 1.9 um2 of a

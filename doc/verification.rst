@@ -215,6 +215,36 @@ workload carries about 141 Gbps instead of 120, and the rates above scale
 with the clock. The grade's power, measured in that run's window, is
 therefore an upper figure for the router's 120 Gbps.
 
+Release 1.4 runs
+----------------
+
+Release 1.4 is judged by release 1.2's testbench, reference model and design
+file, unchanged, since its RTL is release 1.2's and no spare cell drives
+anything. The sign-off command runs the bench on that RTL and the
+gate-level runs on release 1.2's synthesized netlist and on release 1.4's
+routed netlist, spares included. The spare check holds every spare to its
+tie, its clock and its open outputs, and keeps it off the scan chains, and
+the scan shift check flushes the eight chains of release 1.2, which no spare
+joins.
+
+==========================  ==============================================
+check                       result, run 17
+==========================  ==============================================
+bench, sign-off command     every run passes; 9,840 cycles compared
+``row_gbps``                189.9 Gbps in ``workload``
+``drain_gbps``              408.1 Gbps
+coverage                    99.3% of lines and 98.6% of branches
+mutants                     as release 1.2, with the same survivor
+gate-level simulation       every run passes on the synthesized and routed
+                            netlists
+equivalence                 routed netlist with its spares equal to
+                            release 1.2's synthesized netlist and to the
+                            patched RTL, with ``scan_en`` held at 0
+spare check                 633 spares in 34 clusters and 3 groups, every
+                            input tied, every output open, no spare on a
+                            chain, every register within its reach
+==========================  ==============================================
+
 Marker-to-row latency
 ---------------------
 
