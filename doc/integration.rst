@@ -261,6 +261,9 @@ router's own delay up to a pin adds to their slack.
 
 The speed grade leaves +13.0 ps at FF in both modes, from ``rx_lane2_data[9]``
 to lane 2's input word register, at the same kind of port path (run 13).
+Release 1.4 leaves +14.1 ps at FF in both modes (run 17), 1.0 ps less than
+release 1.2, since the spares' clock pins moved the clock of the leaves that
+took them by up to 3.5 ps at FF.
 
 Hand-off constraints
 --------------------
