@@ -241,10 +241,8 @@ set group_sites [list [mean_place [lrange $response 0 [expr {$middle - 1}]]] [me
 remove_fillers
 global_route -start_incremental
 set spares {}
-set spare_kind [dict create]
-set spare_site [dict create]
-proc make_spare {name master_name site} {
-  global block db spares spare_site
+proc make_spare {name master_name} {
+  global block db spares
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "no master $master_name"
@@ -254,18 +252,17 @@ proc make_spare {name master_name site} {
     error "could not create $name"
   }
   lappend spares $inst
-  dict set spare_site $inst $site
   return $inst
 }
 
 # a set's cells by kind, numbered where a kind has several
-proc make_set {prefix cells site} {
+proc make_set {prefix cells} {
   set members {}
   foreach {kind master count} $cells {
     set digits [string length [expr {$count - 1}]]
     for {set copy 0} {$copy < $count} {incr copy} {
       set name ${prefix}_$kind[expr {$count > 1 ? [format _%0${digits}d $copy] : ""}]
-      lappend members [make_spare $name $master $site]
+      lappend members [make_spare $name $master]
     }
   }
   return $members
@@ -276,7 +273,7 @@ set index 0
 foreach site [concat $control_sites $datapath_sites] {
   set prefix [format spare_c%02d $index]
   set region [expr {$index < [llength $control_sites] ? "control" : "datapath"}]
-  lappend clusters [list $prefix $region $site [make_set $prefix $spare_cluster_cells $site]]
+  lappend clusters [list $prefix $region $site [make_set $prefix $spare_cluster_cells]]
   incr index
 }
 
@@ -284,7 +281,7 @@ set groups {}
 set index 0
 foreach site $group_sites {
   set prefix spare_g$index
-  lappend groups [list $prefix group $site [make_set $prefix $spare_group_cells $site]]
+  lappend groups [list $prefix group $site [make_set $prefix $spare_group_cells]]
   incr index
 }
 
@@ -387,7 +384,6 @@ proc tie_inputs {prefix members} {
   }
   return $nets
 }
-set new_nets {}
 
 # group gates pass the clock: enable high, test enable low
 foreach group $groups {
@@ -402,11 +398,11 @@ foreach group $groups {
   foreach inst [members_of $members flop] {
     [$inst findITerm CLK] connect $clock
   }
-  lappend new_nets $high $clock {*}[tie_inputs $prefix $members]
+  tie_inputs $prefix $members
 }
 foreach cluster $clusters {
   lassign $cluster prefix region site members
-  lappend new_nets {*}[tie_inputs $prefix $members]
+  tie_inputs $prefix $members
 }
 
 # clock leaves
