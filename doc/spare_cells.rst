@@ -126,9 +126,10 @@ The control registers (control registers, alignment controller, register
 slice, and each lane's lock and slip registers) are capped at 20 um and the
 datapath registers (front-end data, FIFOs, crossbar) at 30 um, so the
 clusters are denser over the control logic. The least control slack, 73.7 ps
-on ``request_seen`` and the ``g_counter[7]`` counter, gives 12.0 um. Of the
-751 control registers 31 are under their cap, and of the 8,929 datapath
-registers 218.
+on ``request_seen`` and the ``g_counter[7]`` counter, gives 12.0 um. The
+slack is release 1.2's, on its extracted wires. A reach below the cap is
+given to 31 of the 751 control registers and to 218 of the 8,929 datapath
+registers.
 
 The lock and slip registers are the front ends' ``avail``, ``bad_count``,
 ``bad_limit``, ``good_limit``, ``good_run``, ``header_count``,
