@@ -123,6 +123,25 @@ hand-off views against the block       pass
 hand-off SDC against the block         every worst slack within 1 ps
 =====================================  =====================================
 
+The spares by cell type, as the spare check counts them in the final
+netlist:
+
+=======================  =====  =======================  =====
+cell                     count  cell                     count
+=======================  =====  =======================  =====
+``AOI22x1_ASAP7_75t_L``  70     ``NOR2x1_ASAP7_75t_L``   68
+``BUFx2_ASAP7_75t_L``    34     ``OAI22x1_ASAP7_75t_L``  34
+``ICGx1_ASAP7_75t_L``    34     ``SDFHx1_ASAP7_75t_L``   70
+``ICGx4_ASAP7_75t_L``    3      ``TIEHIx1_ASAP7_75t_L``  37
+``INVx2_ASAP7_75t_L``    68     ``TIELOx1_ASAP7_75t_L``  43
+``NAND2x1_ASAP7_75t_L``  104    ``XOR2x1_ASAP7_75t_L``   68
+=======================  =====  =======================  =====
+
+By the unit of their nearest register, the 37 sets lie over the control
+registers (6, two of them flop groups), the alignment controller (5, one a
+flop group), the register slice (2), the lane front ends (2, 3 and 5 for
+lanes 0 to 2), the FIFOs (1, 3 and 3) and the crossbar (7).
+
 DRC
 ---
 
