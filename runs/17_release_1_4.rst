@@ -146,33 +146,32 @@ DRC
 ---
 
 The spares touch windows all over the die. ``make spare-drc-seeds`` ran the
-deck alone on the GDS for seeds 1 to 18, three at a time, and every run
-passed with no judged marker (``ran 258 rules``; 48,709 to 53,485 markers in
-the 14 to 16 rules that stock blocks break too). With the default draw of
-the release run, ``make spare-drc-windows`` counts the 10 um windows that
-the spares touched (their cells, the fill that gave way and every net whose
-wires differ from release 1.2's) against those that the runs drew::
+deck alone on the GDS for seeds 1 to 30, taken in order and three at a time
+(``make -j3``), and every run passed with no judged marker (``ran 258
+rules``; 48,124 to 53,485 markers in the 14 to 16 rules that stock blocks
+break too). With the default draw of the release run, ``make
+spare-drc-windows`` counts the 10 um windows that the spares touched (their
+cells, the fill that gave way and every net whose wires differ from release
+1.2's) against those that the runs drew::
 
     die: 15 x 19 = 285 windows of 10 um
     ECO: 1751 cells added, removed or changed, 86 nets routed again by the ECO and 180 whose wires differ, in 137 windows
-    drawn: 188 windows in 19 runs, 66% of the die
-    ECO windows drawn: 119 of 137
-    drc windows: OPEN, 18 touched windows not drawn
+    drawn: 213 windows in 31 runs, 75% of the die
+    ECO windows drawn: 128 of 137
+    drc windows: OPEN, 9 touched windows not drawn
 
-The 18 touched windows that no run drew were not checked by the deck:
+Seeds 1 to 18 had drawn 119 of the 137. The 9 touched windows that no run
+drew were not checked by the deck:
 
 ==============  ==================================================
 x (um)          y (um)
 ==============  ==================================================
 0 to 10         180 to 190
-10 to 20        70 to 80, 170 to 180, 180 to 190
-20 to 30        0 to 10
+10 to 20        170 to 180
 30 to 40        0 to 10
-40 to 50        40 to 50
-50 to 60        150 to 160, 160 to 170
-70 to 80        30 to 40, 40 to 50, 70 to 80, 110 to 120
-80 to 90        40 to 50, 80 to 90
-110 to 120      20 to 30, 30 to 40, 40 to 50
+70 to 80        30 to 40, 40 to 50, 70 to 80
+80 to 90        40 to 50
+110 to 120      20 to 30, 30 to 40
 ==============  ==================================================
 
 Release 1.2 against release 1.4

@@ -52,7 +52,7 @@ run  what                        commit   stage         WNS    TNS    hold   ove
 17   release 1.2 rebuilt         a17821d  sign-off      +84.8  0      +15.1  n/a       0      5,722
 17   release 1.3 rebuilt         a17821d  sign-off      +60.0  0      +13.0  1 track   0      5,733
 17   release 1.4                 213c704  sign-off      +84.5  0      +14.1  n/a       0      5,810
-17   release 1.4, DRC seeds      213c704  sign-off      n/a    n/a    n/a    n/a       0      5,810
+17   1.4, DRC alone, 30 seeds    213c704  sign-off      n/a    n/a    n/a    n/a       0      5,810
 ===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Rows of
