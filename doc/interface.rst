@@ -91,7 +91,7 @@ offset   name                 kind  function
 0x004    ``LOCK_CFG``         rw    lock thresholds
 0x008    ``MARKER_CFG``       rw    marker period
 0x00C    ``INJECT``           rw    parity error injection
-0x010    ``STATUS``           ro    lock and alignment
+0x010    ``STATUS``           ro    lock and alignment, lock losses
 0x014    ``SKEW``             ro    skew per lane at alignment
 0x018    ``FILL_MAX``         rc    largest fill per lane since the last clear
 0x020    ``REALIGN_COUNT``    rc    realignments
@@ -158,14 +158,31 @@ bit 0 (the bit of payload byte 0) inverted and its injected flag set. ``ARM``
 reads 1 until that write. A write of 0 to ``ARM`` disarms. ``LANE`` of 3 arms
 nothing.
 
-``STATUS`` (0x010), read-only
+``STATUS`` (0x010), read-only but for ``LOCK_LOST``
 
-=====  ===============  ======================================================
-bits   field            function
-=====  ===============  ======================================================
-2:0    ``LOCK``         lock per lane, as ``st_lane_lock``
-4      ``ALIGNED``      as ``st_aligned``
-=====  ===============  ======================================================
+=====  ===============  =====  ===============================================
+bits   field            reset  function
+=====  ===============  =====  ===============================================
+2:0    ``LOCK``         0      lock per lane, as ``st_lane_lock``
+4      ``ALIGNED``      0      as ``st_aligned``
+10:8   ``LOCK_LOST``    0      lock lost per lane since the last clear; write
+                               1 to clear a lane's bit
+=====  ===============  =====  ===============================================
+
+``LOCK_LOST`` is new in release 1.5, so that software sees a lock loss between
+two polls without reading and clearing the three ``LOCK_LOSS`` counters. In
+releases 1.1 to 1.4 and in the speed grade, bits 10:8 read 0 and ignore
+writes.
+
+A lane's bit is set at the core clock edge at which its ``LOCK_LOSS`` counter
+counts a drop from locked to hunting, which is the core cycle after the drop.
+Since an idle lane counts nothing, lane 2 never sets its bit in two-lane mode.
+A write to 0x010 with ``apb_pstrb[1]`` set clears each bit of ``LOCK_LOST``
+written with a one, in the core cycle in which the core performs the write,
+whether or not the lane is active. Bits written with a zero, writes with
+``apb_pstrb[1]`` clear, and bits 2:0 and 4 ignore writes. A write to 0x010
+ends without ``apb_pslverr``, as in earlier releases. The bits are 0 after a
+core reset, and an APB reset leaves them as they are.
 
 ``SKEW`` (0x014), read-only
 
@@ -307,4 +324,23 @@ A read of ``FILL_MAX`` in the first cycle   Completes as the rows above give
 after a core or an APB reset ends           for any transfer after that reset.
                                             After a core reset it returns 0
                                             until a lane holds a block.
+A set and a clear of one ``LOCK_LOST`` bit  The bit stays set.
+in one core cycle
+A read of ``STATUS`` and a set of a         The read returns the value before
+``LOCK_LOST`` bit in one core cycle         the set.
+A clear of ``LOCK_LOST`` and a set of       Each bit is cleared or set as if
+another lane's bit in one core cycle        alone: the cleared bit reads 0 and
+                                            the set bit 1.
+A core reset alone, with ``apb_presetn``    ``LOCK_LOST`` reads 0 once the
+high                                        reset is over, and transfers end as
+                                            in the first rows of this table.
+An APB reset alone, with ``core_rst_n``     ``LOCK_LOST`` keeps its bits and
+high                                        goes on taking lock losses. A clear
+                                            that the core had already seen
+                                            takes effect, and one that it had
+                                            not has none.
+A read or a clear of ``LOCK_LOST`` in the   Completes as the rows above give
+first cycle after a core or an APB reset    for any transfer after that reset.
+ends                                        After a core reset the bits read 0
+                                            until a lane loses lock.
 ==========================================  ===================================

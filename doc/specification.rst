@@ -391,6 +391,20 @@ behind its own clock gate opened by that enable, like the counters. The
 register's function and collisions are in the Interface reference, and the way
 it was added to the release 1.1 layout is in the FILL_MAX change plan.
 
+Lock loss flags
+---------------
+
+Release 1.5 adds ``LOCK_LOST`` to ``STATUS``, one sticky bit per lane. A bit
+takes its lane's ``LOCK_LOSS`` count event, the lane's lock-loss pulse while
+the lane is active, so it is set at the edge at which the counter counts. It
+holds until a write to ``STATUS`` with strobe 1 clears it, and a set in the
+cycle of the clear wins. The bits are registers of the control registers on
+``core_clk`` with the synchronous core reset, read through the response
+holding register like every field. The register's function and collisions
+are in the Interface reference. Release 1.5 is release 1.4 changed in metal
+alone, and the way the bits were built from release 1.4's spare cells is in
+the lock loss change plan.
+
 Resets
 ------
 
