@@ -407,11 +407,21 @@ proc ports_behind {net} {
   return $ports
 }
 
-if {$stage eq "place"} {
+# at the final stage of a layout with spares, a spare flop whose scan input is
+# still on its tie is not a scan flop
+proc unused_spare {inst} {
+  set net [[$inst findITerm SI] getNet]
+  return [expr {[string match spare_* [$inst getName]] && $net ne "NULL" && [string match spare_*_tie_* [$net getName]]}]
+}
+
+if {$stage in {place final}} {
   set scan_flops 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
+      if {$stage eq "final" && [unused_spare $inst]} {
+        continue
+      }
       incr scan_flops
     } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]} {
       set name [string map {\\ {}} [$inst getName]]
@@ -495,7 +505,9 @@ if {$stage eq "place"} {
     set next {}
     foreach net $frontier {
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] > $scan_tree_fanout} {
+      # clock gates join the tree's leaves after placement, so the fanout
+      # limit holds at placement only
+      if {$stage eq "place" && [llength $loads] > $scan_tree_fanout} {
         fail "scan enable net [$net getName] has [llength $loads] loads"
       }
       foreach iterm $loads {

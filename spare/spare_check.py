@@ -9,6 +9,7 @@ parser.add_argument("--netlist", required=True, help="final netlist")
 parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
 parser.add_argument("--chains", required=True, help="scan chain report")
 parser.add_argument("--reach", required=True, help="the spare stage's reach of each register")
+parser.add_argument("--used", help="report of a change in metal that lists the spares it used")
 args = parser.parse_args()
 
 # the plan's sets, by kind and master
@@ -29,6 +30,25 @@ def fail(message):
 
 def plain(name):
     return name.lstrip("\\").replace("\\", "")
+
+
+# spares that a change in metal took, from its report's "spares used" lines
+used = set()
+if args.used:
+    section = False
+    for line in open(args.used):
+        if line.startswith("spares used:"):
+            section = True
+            continue
+        if section and not line.startswith("  "):
+            break
+        if section:
+            fields = line.split()
+            if len(fields) < 3 or not fields[1].startswith("spare_"):
+                sys.exit(f"{args.used}: line not understood: {line.strip()}")
+            used.add(fields[1])
+    if not used:
+        sys.exit(f"{args.used} lists no spare used")
 
 
 # netlist: instances with their pins
@@ -99,6 +119,8 @@ for prefix in clusters + groups:
         kind = master.replace(LVT, "")
         for pin, net in sorted(pins.items()):
             where = f"{name}/{pin}"
+            if name in used and pin != "CLK":
+                continue
             if kind.startswith("TIE"):
                 if pin in OUTPUTS and net and any(load[0] not in members for load in loads[net]):
                     fail(f"{where} ties {net}, which reaches cells outside {prefix}")
@@ -133,7 +155,13 @@ for prefix in clusters + groups:
 # scan chains
 chained = [line.strip() for line in open(args.chains) if line.startswith("  ") and "spare_" in line]
 for name in chained:
-    fail(f"{name} is on a scan chain")
+    if name not in used:
+        fail(f"{name} is on a scan chain")
+for name in sorted(used):
+    if name not in instances:
+        fail(f"{name}, listed as used, is not in the netlist")
+    elif instances[name][0].startswith("SDFH") and name not in chained:
+        fail(f"{name} is used but on no scan chain")
 
 
 # reach, from each cluster's mean place
@@ -197,5 +225,11 @@ for unit in sorted(by_region):
     print(f"  {unit:28s} {len(by_region[unit]):3d}  {' '.join(sorted(by_region[unit]))}")
 for region, (gap, name, reach) in sorted(farthest.items()):
     print(f"least margin, {region}: {name}, {gap:.1f} um from its nearest cluster, reach {reach:.1f} um")
+if used:
+    print(f"spares used: {len(used)}, left by type:")
+    left = collections.Counter(instances[name][0] for prefix in clusters + groups for name in sets[prefix]
+                               if name not in used and not instances[name][0].startswith("TIE"))
+    for master, count in sorted(left.items()):
+        print(f"  {master:26s} {count:5d}")
 print("spare check: " + ("PASS" if not failures else f"FAIL, {len(failures)} faults"))
 sys.exit(1 if failures else 0)
