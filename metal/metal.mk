@@ -76,6 +76,40 @@ metal-sim-bad-set: $(METAL_SRC)/design.json $(METAL_SET_FAULT)
 metal-sim-bad-clear: $(METAL_SRC)/design.json $(METAL_CLEAR_FAULT)
 	$(call metal_bad_runs,bad_clear,$(METAL_CLEAR_FAULT),$(METAL_CLEAR_FAULT_RUNS))
 
+# mutants of the new logic, each on a copy of the patched design. A mutant is
+# killed when a run ends in BENCH FAIL; one that every run passes survives and
+# fails the target.
+METAL_MUTANTS := tests/cases/lock_lost_mutants.tsv
+METAL_MUTANT_RUNS := $(METAL_NEW_RUNS) registers_parity
+
+.PHONY: metal-mutants
+metal-mutants: $(METAL_SRC)/design.json $(METAL_MUTANTS) $(METAL_DIR)/mutate.py
+	rm -rf $(METAL_BUILD)/mutants
+	mkdir -p $(METAL_BUILD)/mutants
+	survivors=0; \
+	for name in $$(python3 $(METAL_DIR)/mutate.py $(METAL_MUTANTS)); do \
+	  dir=$(METAL_BUILD)/mutants/$$name; \
+	  mkdir -p $$dir; \
+	  python3 $(METAL_DIR)/mutate.py $(METAL_MUTANTS) $$name $(METAL_SRC)/rtl/control_registers.sv \
+	    $$dir/control_registers.sv || exit 1; \
+	  sed -e "s|^$(METAL_SRC)/rtl/control_registers\.sv\$$|$$dir/control_registers.sv|" $(METAL_SRC)/bench.f > $$dir/bench.f; \
+	  grep -qx "$$dir/control_registers.sv" $$dir/bench.f || { echo "$$dir/bench.f lists no mutated copy"; exit 1; }; \
+	  killer=; \
+	  for run in $(METAL_MUTANT_RUNS); do \
+	    $(call simulate,$$dir/bench.f,lane_aggregator_tb) +test=$$run > $$dir/$$run.log 2>&1 || true; \
+	    if grep -q '^BENCH FAIL' $$dir/$$run.log; then killer=$$run; break; fi; \
+	    grep -q '^BENCH PASS' $$dir/$$run.log || { tail -n 20 $$dir/$$run.log; echo "$$name: $$run did not run"; exit 1; }; \
+	  done; \
+	  if [ -n "$$killer" ]; then \
+	    echo "killed   $$name, by $$killer: $$(grep -m 1 '^ERROR' $$dir/$$killer.log)"; \
+	  else \
+	    echo "SURVIVED $$name"; \
+	    survivors=$$((survivors + 1)); \
+	  fi; \
+	done; \
+	[ $$survivors -eq 0 ] || { echo "$$survivors mutants of the new logic survived"; exit 1; }
+	@echo "mutants of the new logic: every one killed"
+
 # a copy of release 1.4's final database and chain report, as make spare-layout
 # builds them
 $(eval $(call content_stamp,$(METAL_BUILD)/stamps/start.sha,$(SPARE_FLOW)/spares.odb $(SPARE_LAYOUT)/scan_chains.txt))
@@ -169,8 +203,8 @@ metal-check-scan-bad: $(METAL_LAYOUT)/lane_aggregator.def
 	  nets = text.index("\nNETS"); \
 	  assert text.count(pin) == 1, pin; \
 	  text = text.replace(pin, ""); \
-	  leaf = re.compile(r"^- (clknet_leaf_\d+_apb_pclk)\b", re.M).search(text, nets); \
-	  sys.stdout.write(text[:leaf.end()] + " " + pin + text[leaf.end():])' \
+	  leaf = re.compile(r"^\s*- (clknet_leaf_\d+_apb_pclk) ", re.M).search(text, nets); \
+	  sys.stdout.write(text[:leaf.end()] + pin + " " + text[leaf.end():])' \
 	  $< $(METAL_FLOW)/reports/lock_lost.txt > $(METAL_CHECKS)/scan_bad/lane_aggregator.def
 	! CHECK_DEF=$(METAL_CHECKS)/scan_bad/lane_aggregator.def CHECK_STAGE=final \
 	  $(PNR) $(CHECKS_DIR)/floorplan_check.tcl > $(METAL_CHECKS)/scan_bad/floorplan.log 2>&1
