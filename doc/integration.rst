@@ -60,9 +60,24 @@ the same kinds and made the same way, in build/spare/views/. It replaces
 release 1.2 at the router, and a later change to it can be made in metal
 alone (section "Spare cells").
 
+Release 1.5 is release 1.4 with ``LOCK_LOST`` in ``STATUS`` bits 10:8, made
+in metal alone: the same cells in the same places, fill included, with only
+wires and vias changed (Lock loss change plan). Software sees a lane's bit
+set once the lane has lost lock since the bit was last cleared, even when
+the lane has locked again, and clears it by writing a one to it with
+``apb_pstrb[1]`` set (Interface reference, section "Registers"). Releases 1.1
+to 1.4 and the speed grade read 0 in bits 10:8 and ignore writes to them, so
+software can tell release 1.5 from release 1.4 only once a lane has lost
+lock. Its outline, ports, pin shapes and order, macros, supply pins and
+constraints are release 1.4's, and ``make metal-views`` writes its views, of
+the same kinds and made the same way, in build/metal/views/. It replaces
+release 1.4 at the router.
+
 ==================  ===================  ===================================
 router clock        release              views
 ==================  ===================  ===================================
+1.0625 GHz          1.5 (``LOCK_LOST``)  build/metal/views/ (``make
+                                         metal-views``)
 1.0625 GHz          1.4 (with spares)    build/spare/views/ (``make
                                          spare-views``)
 1.0625 GHz          1.2                  build/eco/views/ (``make
@@ -109,6 +124,12 @@ test enable to the scan enable, and routes the touched nets again, with no
 cell placed or moved (Spare cell plan, section "How a change in metal alone
 is made"). Its sign-off keeps ``base_layers`` against release 1.4's final
 DEF.
+
+Release 1.5 uses 27 of the spares: 18 cluster gates and, of the flop group
+over the read data registers, three flops with a NAND2 and an AOI22 each. The
+three flops are on scan chain 4, which is 1,400 flops long in release 1.5.
+The change's report (``build/metal/flow/reports/lock_lost.txt``) names each
+spare used and the spares left by type.
 
 Orientation
 -----------

@@ -549,15 +549,13 @@ foreach pin $scan_links {
   lappend new_ends $pin
 }
 set stream [open $build_dir/reports/metal_timing.txt w]
-foreach {check delay corners} {setup max slow hold min fast} {
+foreach {check delay corner} {setup max slow hold min fast} {
   foreach mode $modes {
-    foreach corner $corners {
-      foreach end $new_ends {
-        set paths [find_timing_paths -path_delay $delay -corner ${mode}_$corner -to [get_pins [plain $end]]]
-        foreach path $paths {
-          puts $stream [format "%-6s %-12s %-48s %8.1f ps from %s" $check ${mode}_$corner [plain $end] \
-            [expr {1e12 * [$path slack]}] [get_full_name [[[$path path] start_path] pin]]]
-        }
+    foreach end $new_ends {
+      set paths [find_timing_paths -path_delay $delay -corner ${mode}_$corner -to [get_pins [plain $end]]]
+      foreach path $paths {
+        puts $stream [format "%-6s %-12s %-48s %8.1f ps from %s" $check ${mode}_$corner [plain $end] \
+          [expr {1e12 * [$path slack]}] [get_full_name [[[$path path] start_path] pin]]]
       }
     }
   }

@@ -211,10 +211,12 @@ metal-check-scan-bad: $(METAL_LAYOUT)/lane_aggregator.def
 	grep -E '^FAIL: chain [0-9]+ has [0-9]+ flops on clocks .*apb_pclk' $(METAL_CHECKS)/scan_bad/floorplan.log
 	@echo "floorplan and scan check bad input: PASS, the check failed on it"
 
-# the layout's netlist against the patched RTL, in the equivalence tool
+# the layout's netlist against the patched RTL, in the equivalence tool. The
+# release's flow keeps its own netlist, since the inner make's synthesis folder
+# would otherwise become the flow's input.
 metal-equiv: $(METAL_LAYOUT)/lane_aggregator.v $(METAL_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(METAL_BUILD)/synth SYNTH_RTL="$(METAL_RTL)" \
-	  EQUIV_NETLIST=$(METAL_LAYOUT)/lane_aggregator.v EQUIV_NAME=layout
+	  FLOW_NETLIST=$(FLOW_NETLIST) EQUIV_NETLIST=$(METAL_LAYOUT)/lane_aggregator.v EQUIV_NAME=layout
 
 # the project's own checks on the final netlist and layout
 METAL_OWN = CHECK_BUILD=$(METAL_CHECKS)/final
