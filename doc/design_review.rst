@@ -370,3 +370,66 @@ P12   A later release's patch in eco/    serious   Release 1.2's make file names
       netlist, frozen list and record,
       and enter the grade.
 ====  =================================  ========  ==============================  ==================================
+
+Release 1.5 lock loss change
+----------------------------
+
+The lock loss change plan was reviewed against the requirements, the
+interface reference and release 1.4's netlist, DEF, chain report and
+Liberty, before the stage was final, and against the reports of a first
+build of the stage. The reviewer traced every net that the plan finds, with
+its polarity, drove the plan's gates from the netlist's own nets against the
+patched RTL with 4,096 random vectors a lane, and checked the scan join, with
+its own scripts. It ran no layout, timing or sign-off tool. Rows M2 to M7
+are its findings. Row M1 comes from a reading of the change against release
+1.4's files and was taken into the plan before it was reviewed.
+
+====  =================================  ========  ==============================  ==================================
+id    failing case                       severity  fix                             covered by
+====  =================================  ========  ==============================  ==================================
+M1    A used spare flop could be         serious   Each flop joins the             ``make metal-check-scan``: the
+      stitched into chain 7, the                   ``core_clk`` chain of its       floorplan and scan check on the
+      ``apb_pclk`` chain, since the                nearest release scan flop,      final layout finds no chain that
+      flop group over the response                 after it, never at a chain's    mixes clocks, and fails on a copy
+      registers shares its strip with              end and never on chain 7.       with a new flop on an
+      the register slice. The shift                                                ``apb_pclk`` leaf. The scan shift
+      constraints time both clocks                                                 check through all eight chains
+      together, so such a link would                                               (run 18).
+      be timed as in phase and would
+      race on the tester.
+M2    The stage's own report read        moderate  That end is the input port      Sign-off ``slack`` and the hold
+      8.4 ps of hold at FF for the                 ``rx_lane2_data[23]``, which    goal of 10 ps at FF (run 18).
+      block, below the goal, and the               the same session reads at
+      plan's hold fix covered only the             8.4 ps on release 1.4's
+      scan links.                                  database too. The plan now
+                                                   gives it, and any end of the
+                                                   change or release end that
+                                                   sign-off reads under the goal
+                                                   takes a spare ``BUFx2``.
+M3    The write path was planned at      moderate  The state gates take spares     Sign-off ``slack`` (run 18); the
+      about 100 um and several hundred             before the read OR, the data    stage's report of the new ends.
+      ps of slack. Routed, lane 2's                inverter is a group NAND2
+      new wire was 217.7 um and its                with its inputs joined, and
+      slack 108.8 ps, since the read               each group gate is the one
+      path had taken the nearest                   nearest its flop. Lane 2's
+      inverters.                                   slack rose to 131.6 ps in the
+                                                   stage.
+M4    Release nets gain wire and their   minor     The plan names the nets, and    Sign-off ``slack`` (run 18).
+      drivers slow down: ``event_n``               the block's least setup slack
+      of lane 1 from 18.9 to 44.3 um               at SS stays at 73.5 ps in the
+      (about 35 ps more at SS) and                 stage.
+      ``wdata_n`` of bit 10 from 0.5
+      to 26.7 um (about 41 ps).
+M5    Counts were wrong: nine tie-low    minor     The counts are taken from the   The spare check's count of spares
+      nets changed, not seven, so the              stage's report: 55 nets, 28     left by type (run 18).
+      parts did not add to 57, and the             of them the release's, and 526
+      spares left were not 600.                    spares left with the 80 ties.
+M6    The plan said that                 minor     Reworded: two inverters from    The stage stops if the count from
+      ``request_write_n`` comes from               the ``QN`` of                   ``QN`` is odd.
+      ``request_write`` through an                 ``request_write``.
+      even count of inverters. From
+      the register's value it is
+      three.
+M7    The plan cited run 18, which had   minor     Run 18's record is written.     runs/, run 18.
+      no record.
+====  =================================  ========  ==============================  ==================================

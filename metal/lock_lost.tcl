@@ -159,18 +159,14 @@ foreach lane {0 1 2} {
   dict set signals event_n_$lane [pin_net [register "g_lane\[$lane\].u_front_end.lock_loss_event"] QN]
 }
 
-# the change as gates, in the order in which spares are taken: the read
-# path first, since it is a detour on a path of the release
+# the change as gates, in the order in which spares are taken: the write
+# decode and each bit's state gates first, since they make the new paths, and
+# the read OR last, since it is a detour on a response path with over 300 ps
+# of slack
 # a bit is stored true, so the flop's QN is lost_n. Inputs named low stay on
-# their tie net, and high joins the group's tie-high net.
-set logic {}
-foreach lane {0 1 2} {
-  append logic "
-  read_n_$lane   group_aoi22_$lane {A1 read_value_$lane A2 high B1 read_$lane B2 high}
-  read_or_$lane  INV   {A read_n_$lane}
-  read_$lane     NOR2  {A status_select_n B lost_n_$lane}"
-}
-append logic {
+# their tie net, and high joins the group's tie-high net. The data inverter is
+# a group NAND2 with both inputs joined, which lies beside the flop.
+set logic {
   write_select   NOR2  {A request_write_n B status_select_n}
   strobe_edge    NOR2  {A strobe_n B edge_n}
   status_write_n NAND2 {A write_select B strobe_edge}
@@ -178,11 +174,17 @@ append logic {
 foreach lane {0 1 2} {
   set idle [expr {$lane == 2 ? "three_lanes_n" : "low"}]
   append logic "
-  data_n_$lane   group_nand2_$lane {A reset_n B next_$lane}
-  lost_n_$lane   group_flop_$lane  {D data_$lane}
-  data_$lane     INV   {A data_n_$lane}
+  lost_n_$lane   group_SDFH  {D data_$lane}
+  data_$lane     group_NAND2 {A data_n_$lane B data_n_$lane}
+  data_n_$lane   group_NAND2 {A reset_n B next_$lane}
   next_$lane     OAI22 {A1 lost_n_$lane A2 clear_$lane B1 event_n_$lane B2 $idle}
   clear_$lane    NOR2  {A status_write_n B wdata_n_$lane}"
+}
+foreach lane {0 1 2} {
+  append logic "
+  read_n_$lane   group_AOI22 {A1 read_value_$lane A2 high B1 read_$lane B2 high}
+  read_$lane     NOR2  {A status_select_n B lost_n_$lane}
+  read_or_$lane  INV   {A read_n_$lane}"
 }
 
 # spares
@@ -201,17 +203,20 @@ proc is_free {inst} {
   return 1
 }
 
-set free_spares [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^spare_c\d+_([a-z0-9]+)} [$inst getName]] && [is_free $inst]} {
-    dict lappend free_spares [master_of $inst] $inst
+proc nearest {insts place} {
+  set best {}
+  foreach inst $insts {
+    set gap [distance [center $inst] $place]
+    if {$best eq {} || $gap < [lindex $best 1]} {
+      set best [list $inst $gap]
+    }
   }
+  return $best
 }
 
-# the flop group over the response registers, and a flop, a NAND2 and an
-# AOI22 of one index for each bit, nearest its response register first
+# the flop group whose flops lie nearest the response registers, and in it
+# the free flop nearest each bit's response register
 set group {}
-set group_distance {}
 foreach gate [lmap inst [$block getInsts] {expr {[regexp {^spare_g\d+_gate$} [$inst getName]] ? $inst : [continue]}}] {
   regexp {^(spare_g\d+)_gate$} [$gate getName] -> prefix
   set flops [lmap inst [$block getInsts] {expr {[string match ${prefix}_flop_* [$inst getName]] ? $inst : [continue]}}]
@@ -221,32 +226,32 @@ foreach gate [lmap inst [$block getInsts] {expr {[regexp {^spare_g\d+_gate$} [$i
     set group_distance $gap
   }
 }
-set used_indices {}
-foreach lane {0 1 2} {
-  set best {}
-  foreach flop [lmap inst [$block getInsts] {expr {[string match ${group}_flop_* [$inst getName]] ? $inst : [continue]}}] {
-    regexp {_(\d+)$} [$flop getName] -> index
-    if {$index in $used_indices || ![is_free $flop]} {
-      continue
-    }
-    set gap [distance [center $flop] [center [lindex $responses $lane]]]
-    if {$best eq {} || $gap < $best_distance} {
-      set best $index
-      set best_distance $gap
-    }
-  }
-  lappend used_indices $best
-  foreach kind {flop nand2 aoi22} {
-    set spare($kind,$lane) [$block findInst ${group}_${kind}_$best]
-    if {![is_free $spare($kind,$lane)]} {
-      error "[$spare($kind,$lane) getName] is in use"
-    }
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp "^(spare_c\\d+|$group)_\[a-z0-9\]+" [$inst getName] -> set_name] && [is_free $inst]} {
+    dict lappend free_spares [expr {$set_name eq $group ? "group_" : ""}][master_of $inst] $inst
   }
 }
 set high [$block findNet ${group}_tie_high]
 
-# a cluster gate goes to the free spare of its master nearest the cells that
-# it connects, counting those already chosen
+proc take {kind inst} {
+  dict set ::free_spares $kind [lsearch -all -inline -not -exact [dict get $::free_spares $kind] $inst]
+}
+
+set chosen [dict create]
+set spare_report {}
+set flop_master group_[dict get $spare_masters SDFH]
+foreach lane {0 1 2} {
+  lassign [nearest [dict get $free_spares $flop_master] [center [lindex $responses $lane]]] flop gap
+  take $flop_master $flop
+  dict set chosen lost_n_$lane $flop
+  lappend spare_report [format "%-16s %-22s %-20s %5.1f um from response_rdata\[%d\]" lost_n_$lane \
+    [$flop getName] [master_of $flop] $gap [expr {8 + $lane}]]
+}
+
+# a group gate goes to the free cell of its master in the group nearest its
+# bit's flop, and a cluster gate to the free spare of its master nearest the
+# cells that it connects, counting those already chosen
 proc signal_cells {signal} {
   set cells {}
   if {[dict exists $::signals $signal]} {
@@ -268,47 +273,32 @@ proc signal_cells {signal} {
   return $cells
 }
 
-set chosen [dict create]
-foreach lane {0 1 2} {
-  dict set chosen lost_n_$lane $spare(flop,$lane)
-  dict set chosen data_n_$lane $spare(nand2,$lane)
-  dict set chosen read_n_$lane $spare(aoi22,$lane)
-}
-set spare_report {}
 foreach {name kind inputs} $logic {
-  if {[string match group_* $kind]} {
+  if {[dict exists $chosen $name]} {
     continue
   }
-  set master [dict get $spare_masters $kind]
-  set anchors [signal_cells $name]
-  foreach signal [dict values $inputs] {
-    lappend anchors {*}[signal_cells $signal]
-  }
-  if {$name in {read_or_0 read_or_1 read_or_2}} {
-    lappend anchors [lindex $response_selects [string index $name end]]
-  }
-  set target [mean_place $anchors]
-  set best {}
-  foreach inst [dict get $free_spares $master] {
-    set gap [distance [center $inst] $target]
-    if {$best eq {} || $gap < $best_distance} {
-      set best $inst
-      set best_distance $gap
+  if {[regexp {^group_(\w+)$} $kind -> gate]} {
+    set master group_[dict get $spare_masters $gate]
+    set anchors [list [dict get $chosen lost_n_[string index $name end]]]
+    set what "from its flop"
+  } else {
+    set master [dict get $spare_masters $kind]
+    set anchors [signal_cells $name]
+    foreach signal [dict values $inputs] {
+      lappend anchors {*}[signal_cells $signal]
     }
+    if {[string match read_or_* $name]} {
+      lappend anchors [lindex $response_selects [string index $name end]]
+    }
+    set what "from its connections"
   }
-  if {$best eq {}} {
+  if {![dict exists $free_spares $master]} {
     error "no free $master for $name"
   }
-  dict set free_spares $master [lsearch -all -inline -not -exact [dict get $free_spares $master] $best]
+  lassign [nearest [dict get $free_spares $master] [mean_place $anchors]] best gap
+  take $master $best
   dict set chosen $name $best
-  lappend spare_report [format "%-16s %-22s %-20s %5.1f um from its connections" $name [$best getName] $master $best_distance]
-}
-foreach lane {0 1 2} {
-  foreach {name kind} [list lost_n_$lane flop data_n_$lane nand2 read_n_$lane aoi22] {
-    set inst $spare($kind,$lane)
-    lappend spare_report [format "%-16s %-22s %-20s %5.1f um from response_rdata\[%d\]" $name [$inst getName] \
-      [master_of $inst] [distance [center $inst] [center [lindex $responses $lane]]] [expr {8 + $lane}]]
-  }
+  lappend spare_report [format "%-16s %-22s %-20s %5.1f um %s" $name [$best getName] [master_of $best] $gap $what]
 }
 
 # connections
@@ -356,11 +346,9 @@ proc signal_net {signal} {
   return $net
 }
 
-set output_pin [dict create NOR2 Y NAND2 Y INV Y OAI22 Y group_nand2 Y group_aoi22 Y group_flop QN]
 foreach {name kind inputs} $logic {
   set inst [dict get $chosen $name]
-  set kind [regsub {_\d+$} $kind {}]
-  join_pin $inst [dict get $output_pin $kind] [signal_net $name]
+  join_pin $inst [expr {$kind eq "group_SDFH" ? "QN" : "Y"}] [signal_net $name]
   dict for {pin signal} $inputs {
     if {$signal eq "low"} {
       continue
@@ -414,7 +402,7 @@ foreach chain $chains {
 set inserted {}
 set scan_links {}
 foreach lane {0 1 2} {
-  set flop $spare(flop,$lane)
+  set flop [dict get $chosen lost_n_$lane]
   set best {}
   foreach candidate $candidates {
     set gap [distance [center $flop] [center [lindex $candidate 0]]]
@@ -542,7 +530,8 @@ read_parasitics $build_dir/lock_lost.spef
 
 set new_ends {}
 foreach lane {0 1 2} {
-  lappend new_ends [$spare(flop,$lane) getName]/D [$spare(flop,$lane) getName]/SI \
+  set flop [dict get $chosen lost_n_$lane]
+  lappend new_ends [$flop getName]/D [$flop getName]/SI \
     [[lindex $responses $lane] getName]/D
 }
 foreach pin $scan_links {
