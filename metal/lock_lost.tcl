@@ -590,10 +590,11 @@ foreach chain $chains {
   lassign $chain index clock
   puts $stream "  chain $index $clock [llength $members($index)] flops"
 }
-puts $stream "nets touched: [llength $touched]"
-foreach net $touched {
+puts $stream "nets touched by the change: [llength $touched]"
+puts $stream "nets stranded by the router: [llength $stranded]"
+puts $stream "nets routed again: [expr {[llength $touched] + [llength $stranded]}]"
+foreach net [concat $touched $stranded] {
   puts $stream "  [$net getName]"
 }
-puts $stream "nets stranded by the router and routed again: [llength $stranded]"
 puts $stream "nets whose wire length changed: $rerouted"
 close $stream
