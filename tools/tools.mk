@@ -64,6 +64,27 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  || { tail -n 20 $(EQUIV_DIR)/run.log; exit 1; }
 	tail -n 5 $(SYNTH_DIR)/$(EQUIV_DIR)/run.log
 
+# equivalence of two netlists of the same cells, such as a layout's netlist and
+# a copy of it with some registers renamed. The macros' ports come from the
+# boxes file of an earlier equiv run in the same folder.
+EQUIV_GOLDEN ?=
+EQUIV_BOXES ?=
+
+.PHONY: equiv-netlists
+equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST) $(EQUIV_BOXES)
+	test -n "$(EQUIV_GOLDEN)" -a -n "$(EQUIV_BOXES)" || { echo "EQUIV_GOLDEN and EQUIV_BOXES must be set"; exit 1; }
+	rm -rf $(SYNTH_DIR)/$(EQUIV_DIR)
+	mkdir -p $(SYNTH_DIR)/$(EQUIV_DIR)
+	python3 tools/remove_port.py scan_out $(EQUIV_GOLDEN) $(SYNTH_DIR)/$(EQUIV_DIR)/golden.v
+	python3 tools/remove_port.py scan_out $(EQUIV_NETLIST) $(SYNTH_DIR)/$(EQUIV_DIR)/netlist.v
+	cp $(EQUIV_BOXES) $(SYNTH_DIR)/$(EQUIV_DIR)/golden.v.boxes
+	sed -e 's|@DIR@|$(EQUIV_DIR)|g' -e 's|@THREADS@|$(TOOL_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+	  -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(EQUIV_LIBERTY) | paste -sd, -)|" \
+	  tools/eqcheck_netlists.job > $(SYNTH_DIR)/$(EQUIV_DIR).job
+	cd $(EQUIV_RUN_DIR) && $(EQCHECK) --config $(EQUIV_DIR).job > $(EQUIV_DIR)/run.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_DIR)/run.log; exit 1; }
+	tail -n 5 $(SYNTH_DIR)/$(EQUIV_DIR)/run.log
+
 # simulation
 # four-state run of a file list, with the cells' specify paths and timing checks off
 simulate = $(POPPY) sim -nospecify --threads 1 --seed 1 -f $(1) --top $(2)
