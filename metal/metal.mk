@@ -212,11 +212,24 @@ metal-check-scan-bad: $(METAL_LAYOUT)/lane_aggregator.def
 	@echo "floorplan and scan check bad input: PASS, the check failed on it"
 
 # the layout's netlist against the patched RTL, in the equivalence tool. The
-# release's flow keeps its own netlist, since the inner make's synthesis folder
+# used spare flops keep their spare names, under which the tool found no
+# relation with the RTL's registers in 1,296 s. So the proof goes in two steps:
+# the patched RTL against a copy of the netlist in which those three flops
+# carry the RTL's register names, and that copy against the netlist. The
+# release flow keeps its own netlist, since the inner make's synthesis folder
 # would otherwise become the flow's input.
-metal-equiv: $(METAL_LAYOUT)/lane_aggregator.v $(METAL_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(METAL_BUILD)/synth SYNTH_RTL="$(METAL_RTL)" \
-	  FLOW_NETLIST=$(FLOW_NETLIST) EQUIV_NETLIST=$(METAL_LAYOUT)/lane_aggregator.v EQUIV_NAME=layout
+METAL_NAMED_NETLIST := $(METAL_BUILD)/layout/lane_aggregator_named.v
+METAL_EQUIV_VARS = SYNTH_DIR=$(METAL_BUILD)/synth SYNTH_RTL="$(METAL_RTL)" FLOW_NETLIST=$(FLOW_NETLIST)
+
+$(METAL_NAMED_NETLIST): $(METAL_LAYOUT)/lane_aggregator.v $(METAL_SYNTH_NETLIST) $(METAL_DIR)/name_registers.py
+	python3 $(METAL_DIR)/name_registers.py --report $(METAL_FLOW)/reports/lock_lost.txt --synth $(METAL_SYNTH_NETLIST) \
+	  $(METAL_LAYOUT)/lane_aggregator.v $@
+
+metal-equiv: $(METAL_NAMED_NETLIST)
+	$(MAKE) --no-print-directory equiv $(METAL_EQUIV_VARS) EQUIV_NETLIST=$(METAL_NAMED_NETLIST) EQUIV_NAME=layout_named
+	$(MAKE) --no-print-directory equiv-netlists $(METAL_EQUIV_VARS) EQUIV_GOLDEN=$(METAL_NAMED_NETLIST) \
+	  EQUIV_NETLIST=$(METAL_LAYOUT)/lane_aggregator.v EQUIV_NAME=layout \
+	  EQUIV_BOXES=$(METAL_BUILD)/synth/equiv_layout_named/reference.v.boxes
 
 # the project's own checks on the final netlist and layout
 METAL_OWN = CHECK_BUILD=$(METAL_CHECKS)/final
