@@ -103,7 +103,7 @@
      end
    end
  
-@@ -2223,6 +2252,467 @@
+@@ -2223,6 +2252,480 @@
      read_all_registers();
    endtask
  
@@ -159,19 +159,32 @@
 +    stop_cycle[lane] = 0;
 +  endtask
 +
-+  // three aligned lanes at a period field of 1
-+  task automatic lock_lost_start(input int skew1_cycles, input int skew2_cycles);
-+    transmitter_start(3, 1, PHY_LINE, skew1_cycles, skew2_cycles);
-+    reset_all();
-+    write_register(MARKER_CFG, 32'd1);
-+    wait_aligned(4000, "initial lock");
-+    wait_rows(20, 1000, "first rows");
-+  endtask
-+
-+  task automatic run_lock_lost_lanes();
++  // from the end of the threshold steps, where every lane has lost lock and LOCK_CFG has
++  // BAD = 1 and GOOD = 128
++  task automatic lock_lost_lanes();
 +    logic [31:0] value;
-+    lock_lost_start($urandom_range(30, 0), $urandom_range(30, 0));
-+    expect_lost(3'b000, "after the first alignment");
++    expect_lost(3'b111, "after the threshold steps");
++    write_status(32'h0000_0700);
++    expect_lost(3'b000, "after a clear of the threshold steps' losses");
++    write_register(LOCK_CFG, 32'h0040_1040);
++    for (int l = 0; l < 3; l++) begin
++      write_register(counter_address(l, BAD_HEADER), 32'h0);
++      write_register(counter_address(l, LOCK_LOSS), 32'h0);
++    end
++
++    // 15 bad headers a lane, one below the reset BAD, count without a lock loss
++    for (int l = 0; l < 3; l++)
++      bad_headers_in_window(l, 15);
++    while (bad_headers_left[0] + bad_headers_left[1] + bad_headers_left[2] > 0)
++      wait_cycles(1);
++    wait_cycles(100);
++    if (st_aligned !== 1'b1)
++      fail("15 bad headers in a window dropped alignment");
++    for (int l = 0; l < 3; l++) begin
++      expect_register(counter_address(l, BAD_HEADER), 32'd15);
++      expect_lock_losses(l, 0);
++    end
++    expect_lost(3'b000, "after 15 bad headers on each lane");
 +
 +    // 16 bad headers in a window on each lane in turn, at the reset thresholds. The bit is
 +    // set while the lane hunts and stays set through relock, realignment and rows.
@@ -217,8 +230,9 @@
 +    read_all_registers();
 +  endtask
 +
-+  task automatic run_lock_lost_clear();
-+    lock_lost_start($urandom_range(30, 0), $urandom_range(30, 0));
++  // from three aligned lanes at a period field of 1
++  task automatic lock_lost_clears();
++    expect_lost(3'b000, "after the marker faults");
 +    write_register(LOCK_CFG, ONE_BAD_DROPS);
 +    for (int l = 0; l < 3; l++)
 +      lose_lock(l, 1, "one bad header");
@@ -267,12 +281,11 @@
 +  // in cycle n + 2, which drops lock, and LOCK_LOSS counts in cycle n + 3. Cycles are
 +  // numbered as align_transfer numbers the access, so the set meets the access when the
 +  // stopped lane is released at access - 3.
-+  task automatic run_lock_lost_collisions();
++  task automatic lock_lost_collisions();
 +    logic [31:0] value;
 +    int          access;
 +    int          reached;
 +    int          reached_other;
-+    lock_lost_start(0, 0);
 +    write_register(LOCK_CFG, ONE_BAD_DROPS);
 +    phy_mode = PHY_PEAK;
 +    wait_rows(40, 1000, "rows at the peak");
@@ -354,11 +367,12 @@
 +    core_rst_n = 1'b1;
 +  endtask
 +
-+  task automatic run_lock_lost_core_reset();
++  // from three aligned lanes at a period field of 1
++  task automatic lock_lost_core_reset();
 +    logic [31:0] rdata;
 +    logic        error;
 +    bit          completed;
-+    lock_lost_start($urandom_range(30, 0), $urandom_range(30, 0));
++    expect_lost(3'b000, "after the core reset steps");
 +    write_register(LOCK_CFG, ONE_BAD_DROPS);
 +    lose_lock(0, 1, "one bad header on lane 0");
 +    lose_lock(2, 1, "one bad header on lane 2");
@@ -405,15 +419,20 @@
 +    wait_rows(20, 1000, "rows after a short core reset");
 +    lose_lock(2, 16, "16 bad headers on lane 2");
 +    expect_lost(3'b100, "after a lock loss that followed a short core reset");
++
++    // a clear of lane 0 leaves lane 2's bit
++    write_status(32'h0000_0100);
++    expect_lost(3'b100, "after a clear of lane 0 with lane 2 set");
 +    read_all_registers();
 +  endtask
 +
-+  task automatic run_lock_lost_apb_reset();
++  // from three aligned lanes at a period field of 1
++  task automatic lock_lost_apb_reset();
 +    logic [31:0] value;
 +    logic [31:0] rdata;
 +    logic        error;
 +    bit          completed;
-+    lock_lost_start($urandom_range(30, 0), $urandom_range(30, 0));
++    expect_lost(3'b000, "after the apb reset steps");
 +    write_register(LOCK_CFG, ONE_BAD_DROPS);
 +    lose_lock(0, 1, "one bad header on lane 0");
 +    lose_lock(2, 1, "one bad header on lane 2");
@@ -487,17 +506,11 @@
 +    read_all_registers();
 +  endtask
 +
-+  task automatic run_lock_lost_two_lanes();
++  // from two aligned lanes at a period field of 1, with lane 2 sending words that never lock
++  task automatic lock_lost_two_lanes();
 +    int          access;
 +    int          reached;
-+    transmitter_start(2, 1, PHY_LINE, $urandom_range(20, 0), 0);
-+    lane2_garbage = 1'b1;
-+    reset_all();
-+    write_register(CTRL, 32'h1);
-+    write_register(MARKER_CFG, 32'd1);
 +    write_register(LOCK_CFG, ONE_BAD_DROPS);
-+    wait_aligned(4000, "two-lane lock");
-+    wait_rows(30, 1000, "two-lane rows");
 +
 +    // lanes 0 and 1 drop lock while lane 2 sends words that never lock
 +    lose_lock(0, 1, "one bad header on lane 0");
@@ -571,7 +584,7 @@
    // end of a run
    function automatic void finish_run();
      int compared;
-@@ -2287,6 +2777,7 @@
+@@ -2287,6 +2790,7 @@
      for (int c = 0; c < 5; c++) begin
        protocol_cases[c] = 0;
        fill_cases[c] = 0;
@@ -579,19 +592,42 @@
      end
      for (int c = 0; c < 4; c++)
        row_shapes[c] = 0;
-@@ -2340,6 +2831,12 @@
-         fill_max_known_skew();
+@@ -2314,9 +2818,19 @@
+     join_none
+     case (test_name)
+       "workload":           run_workload();
+-      "two_lanes":          run_two_lanes();
+-      "lock_thresholds":    run_lock_thresholds();
+-      "marker_faults":      run_marker_faults();
++      "two_lanes": begin
++        run_two_lanes();
++        lock_lost_two_lanes();
++      end
++      "lock_thresholds": begin
++        run_lock_thresholds();
++        lock_lost_lanes();
++      end
++      "marker_faults": begin
++        run_marker_faults();
++        lock_lost_clears();
++        lock_lost_collisions();
++      end
+       "marker_protocol":    run_marker_protocol();
+       "skew_overflow": begin
+         run_skew_overflow();
+@@ -2329,10 +2843,12 @@
+       "core_reset": begin
+         run_core_reset();
+         fill_max_core_reset();
++        lock_lost_core_reset();
        end
-       "counter_saturation": run_counter_saturation();
-+      "lock_lost_lanes": run_lock_lost_lanes();
-+      "lock_lost_clear": run_lock_lost_clear();
-+      "lock_lost_collisions": run_lock_lost_collisions();
-+      "lock_lost_core_reset": run_lock_lost_core_reset();
-+      "lock_lost_apb_reset": run_lock_lost_apb_reset();
-+      "lock_lost_two_lanes": run_lock_lost_two_lanes();
-       default:              fail($sformatf("unknown test %s", test_name));
-     endcase
-     finish_run();
+       "apb_reset": begin
+         run_apb_reset();
+         fill_max_apb_reset();
++        lock_lost_apb_reset();
+       end
+       "scan_mode":          run_scan_mode();
+       "registers_parity": begin
 --- a/model/lane_aggregator_model.sv
 +++ b/model/lane_aggregator_model.sv
 @@ -47,7 +47,8 @@
@@ -706,20 +742,3 @@
      for (int l = 0; l < 3; l++) begin
        obs_held[10*l +: 10] <= 10'(held(l));
        obs_window_count[7*l +: 7] <= window_headers[l];
---- a/design.json
-+++ b/design.json
-@@ -61,7 +61,13 @@
-       "+test=registers_parity",
-       "+test=counter_saturation",
-       "+test=marker_protocol",
--      "+test=scan_mode"
-+      "+test=scan_mode",
-+      "+test=lock_lost_lanes",
-+      "+test=lock_lost_clear",
-+      "+test=lock_lost_collisions",
-+      "+test=lock_lost_core_reset",
-+      "+test=lock_lost_apb_reset",
-+      "+test=lock_lost_two_lanes"
-     ]
-   },
-   "spec": "doc/specification.rst",

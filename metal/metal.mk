@@ -35,14 +35,12 @@ metal-sim: $(METAL_SRC)/design.json
 metal-sim-runs: $(METAL_SRC)/design.json
 	$(MAKE) --no-print-directory eco-sim-runs $(METAL_ECO_VARS) ECO_SIM_RUNS="$(METAL_SIM_RUNS)"
 
-# the new runs on copies of the patched design with one fault each. Every new
-# run must fail on the dropped set, and every run that clears a bit on the
-# clear by any write.
-METAL_NEW_RUNS := lock_lost_lanes lock_lost_clear lock_lost_collisions lock_lost_core_reset \
-  lock_lost_apb_reset lock_lost_two_lanes
+# the runs that end in LOCK_LOST steps, on copies of the patched design with
+# one fault each. Every such run must fail on the dropped set and on the clear
+# by any write.
+METAL_NEW_RUNS := two_lanes lock_thresholds marker_faults core_reset apb_reset
 METAL_SET_FAULT := tests/cases/lock_lost_set_dropped.patch
 METAL_CLEAR_FAULT := tests/cases/lock_lost_clear_any_write.patch
-METAL_CLEAR_FAULT_RUNS := $(filter-out lock_lost_core_reset,$(METAL_NEW_RUNS))
 
 define metal_bad_runs
 	mkdir -p $(METAL_BUILD)/sim_$(1)
@@ -74,13 +72,13 @@ metal-sim-bad-set: $(METAL_SRC)/design.json $(METAL_SET_FAULT)
 	$(call metal_bad_runs,bad_set,$(METAL_SET_FAULT),$(METAL_NEW_RUNS))
 
 metal-sim-bad-clear: $(METAL_SRC)/design.json $(METAL_CLEAR_FAULT)
-	$(call metal_bad_runs,bad_clear,$(METAL_CLEAR_FAULT),$(METAL_CLEAR_FAULT_RUNS))
+	$(call metal_bad_runs,bad_clear,$(METAL_CLEAR_FAULT),$(METAL_NEW_RUNS))
 
 # mutants of the new logic, each on a copy of the patched design. A mutant is
 # killed when a run ends in BENCH FAIL; one that every run passes survives and
 # fails the target.
 METAL_MUTANTS := tests/cases/lock_lost_mutants.tsv
-METAL_MUTANT_RUNS := $(METAL_NEW_RUNS) registers_parity
+METAL_MUTANT_RUNS := $(METAL_NEW_RUNS) workload registers_parity
 
 .PHONY: metal-mutants
 metal-mutants: $(METAL_SRC)/design.json $(METAL_MUTANTS) $(METAL_DIR)/mutate.py
