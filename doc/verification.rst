@@ -245,6 +245,64 @@ spare check                 633 spares in 34 clusters and 3 groups, every
                             chain, every register within its reach
 ==========================  ==============================================
 
+Release 1.5 runs
+----------------
+
+The bench and model of release 1.5 are the patch ``eco/lock_lost_bench.patch``,
+applied after release 1.2's two patches and the RTL patch (``make
+metal-sim``). They were written from the interface reference by someone
+other than the RTL change's author. The model predicts ``STATUS`` bits 10:8,
+so every register sweep of the twelve runs checks them, and the bench can
+hold a lane on the last word of a bad-header block and let it go in a chosen
+cycle, so that a lock loss falls on the core cycle of a ``STATUS`` access.
+The sign-off command takes at most twelve runs, so the ``LOCK_LOST`` cases
+are steps at the end of five runs, after each run's own steps. A first
+version with six runs of their own failed the design check (run 18).
+
+=====================  ====================================================  =========  =========
+run                    ``LOCK_LOST`` steps                                   cycles,    cycles,
+                                                                             before     after
+=====================  ====================================================  =========  =========
+``two_lanes``          lane 2 unlocked in two-lane mode sets neither its     4,516      10,818
+                       bit nor ``LOCK_LOSS_2``, lane 2's bit kept across
+                       the change to two lanes and cleared while idle, a
+                       drop of lane 2 in the cycle of that change
+``lock_thresholds``    a lock loss on each lane sets only its bit, two       5,866      15,037
+                       lanes at once, 15 bad headers on each lane keep
+                       every bit at 0, a counter clear and a realignment
+                       leave the bits
+``marker_faults``      clears of one bit, of zeros, without strobe 1, on     3,740      13,018
+                       other bytes and with no strobe; bits 2:0 and 4
+                       ignore writes; no ``apb_pslverr``; a clear of one
+                       lane in another's set cycle, a set and a clear of
+                       one bit in one cycle, a read in the set cycle
+``core_reset``         a core reset alone in mid-traffic with ``STATUS``     8,963      15,547
+                       as the first access, a clear as the first access
+                       after a second reset, a short reset inside a clear
+``apb_reset``          an APB reset alone with ``STATUS`` as the first       8,194      12,003
+                       access, a clear as the first access, a lock loss
+                       during the reset, a clear that the core had seen
+                       and one that it had not
+=====================  ====================================================  =========  =========
+
+The cycle counts are the simulator's. The twelve runs grew from 241,395 to
+276,539 cycles (14.6%), and took 3.3 s together in Verilator.
+
+Each of the five runs must end in ``BENCH FAIL`` on a ``STATUS`` read on two
+bad copies of the patched RTL, one in which a lock loss never sets its bit
+and one in which any register write clears every bit (``make
+metal-sim-bad``, in CI). ``make metal-mutants`` runs 18 mutants of the new
+logic (``tests/cases/lock_lost_mutants.tsv``: the clear's decode, strobe and
+data bits, the set's source and lane, the reset, the set against the clear,
+the read's position and select) against these runs, ``workload`` and
+``registers_parity``, and fails on a survivor. In its first run the mutant
+that sets a bit on the bad-header event survived, since the runs read
+``STATUS`` only after a lock loss, whose bad header both events count. The
+15-bad-header step was added for it. A mutant that also cleared on a read
+with strobe 1 set survived too: APB4 reads carry no strobes, so no transfer
+can show it, and it was replaced in the list by one that clears on any
+access to 0x010. All 18 are killed.
+
 Marker-to-row latency
 ---------------------
 

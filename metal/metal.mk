@@ -250,7 +250,7 @@ metal-signoff-own: metal-check-spares metal-check-spares-bad metal-check-scan me
 METAL_SIGNOFF_FLAGS ?=
 
 .PHONY: metal-signoff
-metal-signoff: metal-views metal-sim
+metal-signoff: metal-views metal-sim $(METAL_SYNTH_NETLIST)
 	mkdir -p $(METAL_CHECKS)
 	signoff run signoff/lane_aggregator_metal.toml $(METAL_SIGNOFF_FLAGS) --out build/signoff/lane_aggregator_metal
 	$(MAKE) --no-print-directory metal-signoff-own
