@@ -53,6 +53,24 @@ lane_aggregator_fast,setup_slack_ns,0.06002
 lane_aggregator_fast,synth_cells,27733
 lane_aggregator_fast,timed_endpoints,51772
 lane_aggregator_fast,wire_length_um,273913
+lane_aggregator_metal,bench_cycles,9840
+lane_aggregator_metal,bench_drain_gbps,408.1
+lane_aggregator_metal,bench_power_end_ns,3601
+lane_aggregator_metal,bench_power_start_ns,778
+lane_aggregator_metal,bench_row_gbps,189.9
+lane_aggregator_metal,cell_area_um2,5809.87
+lane_aggregator_metal,core_area_um2,27006.3
+lane_aggregator_metal,die_area_um2,27727
+lane_aggregator_metal,excepted_endpoints,1520
+lane_aggregator_metal,exceptions,26
+lane_aggregator_metal,hold_slack_ns,0.011516
+lane_aggregator_metal,max_delays_ns,2.352
+lane_aggregator_metal,period_ns,0.941
+lane_aggregator_metal,power_mw,77.6901
+lane_aggregator_metal,setup_slack_ns,0.084529
+lane_aggregator_metal,synth_cells,27628
+lane_aggregator_metal,timed_endpoints,51787
+lane_aggregator_metal,wire_length_um,276858
 lane_aggregator_spare,bench_cycles,9840
 lane_aggregator_spare,bench_drain_gbps,408.1
 lane_aggregator_spare,bench_power_end_ns,3601
