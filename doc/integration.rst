@@ -284,7 +284,11 @@ The speed grade leaves +13.0 ps at FF in both modes, from ``rx_lane2_data[9]``
 to lane 2's input word register, at the same kind of port path (run 13).
 Release 1.4 leaves +14.1 ps at FF in both modes (run 17), 1.0 ps less than
 release 1.2, since the spares' clock pins moved the clock of the leaves that
-took them by up to 3.5 ps at FF.
+took them by up to 3.5 ps at FF. Release 1.5 leaves +11.5 ps at FF in both
+modes (run 18), 2.6 ps less than release 1.4, on the scan input of one of
+its three new flops, which are clocked after the block's other registers.
+That is within the 10 ps that the block keeps, and flat timing at the top,
+which reads 4 to 6 ps worse, leaves at least 5.5 ps there.
 
 Hand-off constraints
 --------------------

@@ -53,14 +53,29 @@ run  what                        commit   stage         WNS    TNS    hold   ove
 17   release 1.3 rebuilt         a17821d  sign-off      +60.0  0      +13.0  1 track   0      5,733
 17   release 1.4                 213c704  sign-off      +84.5  0      +14.1  n/a       0      5,810
 17   1.4, DRC alone, 30 seeds    213c704  sign-off      n/a    n/a    n/a    n/a       0      5,810
+18   change stage, build 1       e17c4ea  routed        +73.0  0      +8.4   n/a       0      5,810
+18   build 1, sign-off in part   e17c4ea  sign-off      +84.5  0      +11.7  n/a       n/a    5,810
+18   change stage, build 2       f876991  routed        +73.5  0      +8.4   n/a       0      5,810
+18   release 1.1 rebuilt         b8ba582  sign-off      +85.3  0      +15.1  0         0      5,694
+18   release 1.2 rebuilt         b8ba582  sign-off      +84.8  0      +15.1  n/a       0      5,722
+18   release 1.3 rebuilt         b8ba582  sign-off      +60.0  0      +13.0  1 track   0      5,733
+18   release 1.4 rebuilt         b8ba582  sign-off      +84.5  0      +14.1  n/a       0      5,810
+18   1.5, no synthesis, FAIL     28e18c1  sign-off      +84.5  0      +11.5  n/a       0      5,810
+18   release 1.5, --record       a140e7f  sign-off      +84.5  0      +11.5  n/a       0      5,810
+18   release 1.5                 4d397f4  sign-off      +84.5  0      +11.5  n/a       0      5,810
+18   1.5, DRC alone, 27 seeds    work     sign-off      n/a    n/a    n/a    n/a       0      5,810
 ===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Rows of
 run 16 marked work were built from the working tree before the spare stage
 was committed, and their routed rows give the spare stage's own slack on
-its extraction, which read +73.7 ps and +15.8 ps on release 1.2. Rows 12
-on are at 0.800 ns: run 12 times release 1.2's layout with the speed grade's
-constraints, and runs 13 on are the speed grade's own layout. The run
+its extraction, which read +73.7 ps and +15.8 ps on release 1.2. The rows
+of runs 12 to 14 and of release 1.3 are at 0.800 ns: run 12 times release
+1.2's layout with the speed grade's constraints, and runs 13 and 14 are the
+speed grade's own layout. The routed rows of run 18 give the change stage's
+own slack, whose hold of +8.4 ps lies at an input port that the same script
+reads alike on release 1.4, and its DRC row ran on a working build whose DEF
+equals the release's byte for byte. The run
 11 rows of release 1.2 are the ECO layout. Its incremental global route
 prints no overflow figure, so that column is n/a; its detailed route ended
 with no violation. Cell area excludes the 10,534 um2 of macros. Global route figures are the stage's own,
@@ -76,7 +91,8 @@ report, a review or a failing test in its commit message. One followed: the
 clock gates of the lane front ends (commit 1e93631, Design review, row L4),
 which left the outline as it was. Release 1.2 changes the RTL
 only by the patch in eco/, applied to a copy in the build folder, and
-releases 1.3 and 1.4 use that copy as it is.
+releases 1.3 and 1.4 use that copy as it is. Release 1.5 adds its own RTL
+patch in eco/, applied after release 1.2's to a copy of its own.
 
 =========================  ====================================
 item                       value
