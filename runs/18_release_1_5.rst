@@ -134,7 +134,19 @@ spare-signoff-own`` passed again. The record run above followed on the same
 build, and then:
 
 - ``signoff run signoff/lane_aggregator_metal.toml --release`` on the
-  checkout moved to 4d397f4.
+  checkout moved to 4d397f4 gave SIGNOFF PASS in 24 minutes, with the
+  release bars applied (its report marks the run as a release) and nothing
+  open::
+
+      PASS  frozen       7 of 7 items passed, 106 s
+      PASS  slack        45 of 45 items passed, 106 s
+      PASS  equiv        6 of 6 items passed, 109 s
+      PASS  drc          3 of 3 items passed, 362 s
+      PASS  gatesim      24 of 24 items passed, 1279 s
+      PASS  bench        16 of 16 items passed, 1390 s
+      PASS  goals        19 of 19 items passed, 0 s
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS lane_aggregator_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The project's own checks on the final netlist and layout, in the record run:
 
@@ -176,17 +188,19 @@ DRC
 ---
 
 ``make metal-drc-seeds`` ran the deck alone on the GDS of the working build,
-whose DEF and netlist equal the release run's byte for byte, for seeds taken
-in order from 1, two or three at a time. Every run passed with no judged
-marker. With the release run's default draw, ``make metal-drc-windows``
-counts the windows that the change touched::
+whose DEF and netlist equal the release run's byte for byte, for seeds 1 to
+27, taken in order, two or three at a time. Every run passed with no judged
+marker (``ran 258 rules``; 48,130 to 53,532 markers in the 16 rules that
+stock blocks break too). With the release run's default draw, ``make
+metal-drc-windows`` counts the windows that the change touched::
 
     ECO: 0 cells added, removed or changed, 55 nets routed again by the ECO and 58 whose wires differ, in 25 windows
-    drawn: 202 windows in 26 runs, 71% of the die
+    drawn: 207 windows in 28 runs, 73% of the die
     ECO windows drawn: 21 of 25
     drc windows: OPEN, 4 touched windows not drawn
 
-The touched windows that no run drew were not checked by the deck:
+Seeds 1 to 10 had drawn 20 of the 25, and seeds 11 to 27 one more. The
+touched windows that no run drew were not checked by the deck:
 
 ==============  ==================================================
 x (um)          y (um)
