@@ -106,3 +106,4 @@ include eco/eco.mk
 include fast/fast.mk
 include spare/spare.mk
 include metal/metal.mk
+include compact/compact.mk
