@@ -65,6 +65,11 @@ if {$core_width_frozen ne {}} {
   fail [format "utilization %.1f%% at the floorplan, not %.0f%%" \
     [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
+# a level whose outline was sized from a starting utilization may hold it as a floor
+if {[info exists core_utilization_floor] && $stage eq "floorplan" && $utilization < $core_utilization_floor} {
+  fail [format "utilization %.2f%% at the floorplan, under %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization_floor}]]
+}
 
 # macro rows and pairs
 set grid [$tech getManufacturingGrid]

@@ -1,3 +1,8 @@
+# mode
+# 0 adds the spares to a routed block, 1 to a placed block ahead of its
+# clock tree. A release's flow settings may set it, since they are read later.
+set spare_before_tree 0
+
 # reach trial
 set spare_reach_gate AOI22x1_ASAP7_75t_L
 set spare_reach_trials 5

@@ -10,6 +10,8 @@ parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
 parser.add_argument("--chains", required=True, help="scan chain report")
 parser.add_argument("--reach", required=True, help="the spare stage's reach of each register")
 parser.add_argument("--used", help="report of a change in metal that lists the spares it used")
+parser.add_argument("--before-tree", action="store_true",
+                    help="the spares went in before the clock tree, which the tree builder then buffered")
 args = parser.parse_args()
 
 # the plan's sets, by kind and master
@@ -19,6 +21,8 @@ GROUP = {"ICGx4": 1, "SDFHx1": 12, "NAND2x1": 12, "AOI22x1": 12, "TIELOx1": 3, "
 GROUP_COUNT = 3
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
 LVT = "_ASAP7_75t_L"
+CLOCK_PORT = "core_clk"
+TREE_CELL = r"(BUF|INV|HB)"
 
 failures = []
 
@@ -112,6 +116,45 @@ def driver_of(net):
     return found[0] if len(found) == 1 else None
 
 
+# before the tree: a net's way back to its root through the tree's buffers
+# and inverters, and with gates also through the release's clock gates
+def clock_root(net, gates):
+    for _ in range(64):
+        if not drivers.get(net):
+            return net, None
+        source = driver_of(net)
+        if not source:
+            return None, None
+        name, pin = source
+        master = instances[name][0]
+        if re.match(TREE_CELL, master) and not name.startswith("spare_"):
+            net = instances[name][1].get("A")
+        elif gates and master.startswith("ICG") and pin == "GCLK" and not name.startswith("spare_"):
+            net = instances[name][1].get("CLK")
+        else:
+            return None, source
+        if not net:
+            return None, None
+    return None, None
+
+
+# before the tree: the clock pins below a net through buffers and inverters
+def clock_sinks(net):
+    found = set()
+    for load, load_pin in loads.get(net, []):
+        master, pins = instances[load]
+        if re.match(TREE_CELL, master) and load_pin == "A" and not load.startswith("spare_"):
+            found |= clock_sinks(pins.get("Y") or "")
+        else:
+            found.add((load, load_pin))
+    return found
+
+
+clock_input = re.search(r"^\s*input\s+" + CLOCK_PORT + r"\s*;", text, re.M) is not None
+if args.before_tree and not clock_input:
+    fail(f"the netlist has no input {CLOCK_PORT}")
+
+
 for prefix in clusters + groups:
     members = set(sets[prefix])
     for name in sorted(members):
@@ -127,12 +170,23 @@ for prefix in clusters + groups:
                 continue
             if pin in OUTPUTS:
                 if kind == "ICGx4" and pin == "GCLK":
-                    flops = {load for load in loads.get(net, [])}
+                    if args.before_tree:
+                        flops = clock_sinks(net) if net else set()
+                    else:
+                        flops = {load for load in loads.get(net, [])}
                     wanted = {(flop, "CLK") for flop in members if instances[flop][0].startswith("SDFH")}
                     if flops != wanted:
                         fail(f"{where} clocks {sorted(flops)[:3]}, not exactly the group's flops")
                 elif net and loads.get(net):
                     fail(f"{where} drives {net}, but spare outputs are open")
+                continue
+            if pin == "CLK" and args.before_tree:
+                if kind == "SDFHx1" and prefix in groups:
+                    source = clock_root(net, False)[1] if net else None
+                    if not source or source[0] not in members or source[1] != "GCLK":
+                        fail(f"{where} is on {net}, which no clock buffer or inverter links to the group's gate")
+                elif (clock_root(net, True)[0] if net else None) != CLOCK_PORT or not driver_of(net):
+                    fail(f"{where} is on {net}, which the {CLOCK_PORT} tree does not drive")
                 continue
             if pin == "CLK":
                 source = driver_of(net) if net else None

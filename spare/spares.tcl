@@ -1,24 +1,29 @@
-set flow_dir flow
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+set spare_dir [file dirname [info script]]
 set input_db $::env(SPARE_START_DB)
-set ::clock_tree_built 1
+
+# mode
+# a release's flow settings may choose the mode, so they are read after the
+# stage's own, and before the constraints, whose port budgets count from the
+# tree once it is built
+source $spare_dir/settings.tcl
+source $flow_dir/settings.tcl
+if {!$spare_before_tree} {
+  set ::clock_tree_built 1
+}
 source $flow_dir/setup.tcl
-source [file dirname [info script]]/settings.tcl
+source $spare_dir/registers.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-propagate_clocks
+if {!$spare_before_tree} {
+  propagate_clocks
+}
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# the kit has one set of extraction rules, so every scene reads one file
-proc read_parasitics {spef_file} {
-  foreach mode $::modes {
-    foreach corner $::corners {
-      read_spef -corner ${mode}_$corner $spef_file
-    }
-  }
+if {!$spare_before_tree} {
+  read_parasitics $::env(SPARE_START_SPEF)
 }
-read_parasitics $::env(SPARE_START_SPEF)
 
 proc net_pins {block} {
   set pins [dict create]
@@ -81,72 +86,50 @@ foreach inst [$block getInsts] {
 }
 set start_pins [net_pins $block]
 
-# added delay of a detour through a spare against its distance, the most
-# of the reach trial's registers at each distance
-set stream [open $::env(SPARE_REACH)]
-set detour {}
-while {[gets $stream line] >= 0} {
-  if {[regexp {^(\d+(\.\d+)?) (.*)$} $line -> distance fraction delays]} {
-    lappend detour [list $distance [tcl::mathfunc::max {*}$delays]]
-  }
-}
-close $stream
-if {[llength $detour] < 2} {
-  error "the reach trial gave no table"
-}
+# reach table
+set detour [read_detour $::env(SPARE_REACH)]
 
-# the farthest a cluster may be from a register with this slack, up to the cap
-proc reach_for {slack cap} {
-  set budget [expr {$slack - $::eco_setup_margin}]
-  set reach 0.0
-  foreach low [lrange $::detour 0 end-1] high [lrange $::detour 1 end] {
-    lassign $low near near_delay
-    lassign $high far far_delay
-    if {$budget >= $far_delay} {
-      set reach $far
-    } elseif {$budget > $near_delay} {
-      set reach [expr {$near + ($far - $near) * ($budget - $near_delay) / ($far_delay - $near_delay)}]
+# slacks of a routed trial of the same placement without spares
+# before the tree the block has no clock to time by, so each register's
+# slack is read from the trial, and the two must hold the same registers.
+# Names keep their escapes, so lines are split by pattern, not as lists.
+if {$spare_before_tree} {
+  set trial_slacks [dict create]
+  set stream [open $::env(SPARE_SLACKS)]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^(\S+) (-?\d+(\.\d+)?)$} $line -> name slack]} {
+      error "$::env(SPARE_SLACKS): line not understood: $line"
     }
+    dict set trial_slacks $name $slack
   }
-  return [expr {min($reach, $cap)}]
+  close $stream
+  if {[dict size $trial_slacks] == 0} {
+    error "$::env(SPARE_SLACKS) holds no slack"
+  }
+  set missing {}
 }
 
 # registers by unit, each with its reach
-# the control set is the control registers, the alignment controller, the
-# register slice and each lane's lock and slip registers, and every other
-# register is datapath. A register's slack is the least setup slack at SS
-# into or out of it.
-set lock_registers {avail bad_count bad_limit good_limit good_run header_count window_limit locked
-  raw_pass raw_bad block_bad_header bad_header_event lock_loss_event}
 set_mode func
 set control {}
 set datapath {}
 set unit_registers [dict create]
 set registers_file [open $build_dir/reports/spare_reach.txt w]
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]} {
+  if {![is_register $inst]} {
     continue
   }
   set name [$inst getName]
-  set slack 1e6
-  foreach pin [get_pins $name/*] {
-    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
-      continue
-    }
-    set pin_slack [get_property $pin slack_max]
-    if {[string is double -strict $pin_slack]} {
-      set slack [expr {min($slack, $pin_slack)}]
-    }
-  }
-  if {[regexp {^(u_control_registers|u_controller|u_register_slice)\.} $name -> unit]} {
-    set region control
-  } elseif {[regexp {^g_lane\\\[(\d)\\\]\.u_front_end\.([a-z_]+)} $name -> lane register] && $register in $lock_registers} {
-    set region control
-    set unit lane${lane}_lock
+  if {!$spare_before_tree} {
+    set slack [least_setup_slack $name]
+  } elseif {[dict exists $trial_slacks $name]} {
+    set slack [dict get $trial_slacks $name]
+    dict unset trial_slacks $name
   } else {
-    set region datapath
-    set unit datapath
+    lappend missing $name
+    continue
   }
+  lassign [register_unit $name] region unit
   set reach [reach_for $slack [set spare_${region}_reach]]
   set entry [list $name {*}[center $inst] $reach]
   set register_slack($name) $slack
@@ -155,6 +138,11 @@ foreach inst [$block getInsts] {
   puts $registers_file [format "%s %s %.1f %.2f" $name $region $slack $reach]
 }
 close $registers_file
+if {$spare_before_tree && ([llength $missing] > 0 || [dict size $trial_slacks] > 0)} {
+  error "the slack file and the block differ: [llength $missing] registers without a slack\
+    ([join [lrange $missing 0 4] {, }]), [dict size $trial_slacks] slacks of no register\
+    ([join [lrange [dict keys $trial_slacks] 0 4] {, }])"
+}
 puts "registers: [llength $control] control, [llength $datapath] datapath"
 
 # cluster sites
@@ -165,7 +153,8 @@ proc cover {registers sites} {
   set open {}
   foreach entry $registers {
     lassign $entry name x y reach
-    set radius [expr {$reach - $::spare_place_allowance}]
+    # a register whose reach is within the allowance takes a site of its own
+    set radius [expr {max(0.0, $reach - $::spare_place_allowance)}]
     set covered 0
     foreach site $sites {
       if {[distance [list $x $y] $site] <= $radius} {
@@ -238,8 +227,10 @@ set group_sites [list [mean_place [lrange $response 0 [expr {$middle - 1}]]] [me
   [mean_place [dict get $unit_registers u_controller]]]
 
 # spare cells
-remove_fillers
-global_route -start_incremental
+if {!$spare_before_tree} {
+  remove_fillers
+  global_route -start_incremental
+}
 set spares {}
 proc make_spare {name master_name} {
   global block db spares
@@ -405,6 +396,44 @@ foreach cluster $clusters {
   tie_inputs $prefix $members
 }
 
+# clock pins of a set
+proc clock_loads {set} {
+  lassign $set prefix region site members
+  if {$region eq "group"} {
+    return [list [[members_of $members gate] findITerm CLK]]
+  }
+  return [list [[members_of $members flop] findITerm CLK] [[members_of $members gate] findITerm CLK]]
+}
+
+# each register's distance to its nearest cluster, as placed
+proc reach {registers clusters} {
+  set places [lmap cluster $clusters {cluster_center [lindex $cluster 3]}]
+  set farthest 0.0
+  set where {}
+  foreach entry $registers {
+    set here [lrange $entry 1 2]
+    set nearest {}
+    foreach place $places {
+      set gap [distance $here $place]
+      if {$nearest eq {} || $gap < $nearest} {
+        set nearest $gap
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set where [lindex $entry 0]
+    }
+  }
+  return [list $farthest $where]
+}
+
+# before the tree the spares join the port's clock net, and the stage
+# ends with their database
+if {$spare_before_tree} {
+  source $spare_dir/before_tree.tcl
+  exit
+}
+
 # clock leaves
 # a leaf is a net driven by a clock buffer whose loads are all register or
 # clock gate clock pins. Its source is traced through buffers and clock
@@ -531,13 +560,6 @@ foreach leaf $leaves {
 # gate's delay, falls within spare_group_skew of the registers' mean, so
 # that the group's flops are clocked close to the rest of the tree. The
 # groups choose first, because such leaves are few.
-proc clock_loads {set} {
-  lassign $set prefix region site members
-  if {$region eq "group"} {
-    return [list [[members_of $members gate] findITerm CLK]]
-  }
-  return [list [[members_of $members flop] findITerm CLK] [[members_of $members gate] findITerm CLK]]
-}
 set taken [dict create]
 set leaf_choice {}
 foreach set [concat $groups $clusters] {
@@ -753,28 +775,6 @@ foreach mode $modes {
 }
 file delete $build_dir/reports/spare_slacks.txt
 report_scene_slacks $build_dir/reports/spare_slacks.txt
-
-# reach: each register's distance to its nearest cluster, as placed
-proc reach {registers clusters} {
-  set places [lmap cluster $clusters {cluster_center [lindex $cluster 3]}]
-  set farthest 0.0
-  set where {}
-  foreach entry $registers {
-    set here [lrange $entry 1 2]
-    set nearest {}
-    foreach place $places {
-      set gap [distance $here $place]
-      if {$nearest eq {} || $gap < $nearest} {
-        set nearest $gap
-      }
-    }
-    if {$nearest > $farthest} {
-      set farthest $nearest
-      set where [lindex $entry 0]
-    }
-  }
-  return [list $farthest $where]
-}
 
 # report
 set report $build_dir/reports/spares.txt
