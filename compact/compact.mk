@@ -141,7 +141,8 @@ $(COMPACT_FINAL)/place.odb: $(COMPACT_BUILD)/stamps/final_start.sha
 $(COMPACT_STAGES:%=compact-%): compact-%: $(COMPACT_FINAL)/place.odb $(COMPACT_FLOW_SRC)/settings.tcl
 	$(MAKE) --no-print-directory $* $(COMPACT_FINAL_VARS) -o $(COMPACT_FINAL)/place.odb
 
-$(COMPACT_LAYOUT)/lane_aggregator.def: $(COMPACT_FINAL)/place.odb $(COMPACT_FLOW_SRC)/settings.tcl FORCE
+$(COMPACT_LAYOUT)/lane_aggregator.def $(COMPACT_LAYOUT)/lane_aggregator.gds: $(COMPACT_FINAL)/place.odb \
+  $(COMPACT_FLOW_SRC)/settings.tcl FORCE
 	$(MAKE) --no-print-directory $@ $(COMPACT_FINAL_VARS) -o $(COMPACT_FINAL)/place.odb
 endif
 
@@ -210,3 +211,120 @@ compact-floorplan-check-bad: compact-place $(COMPACT_CHECKS_DIR)/floorplan_check
 	  $(PNR) $(COMPACT_CHECKS_DIR)/floorplan_check.tcl > $(COMPACT_CHECKS)/floorplan_bad/check.log 2>&1
 	grep -E '^FAIL.*utilization 69\.[0-9]+% at the floorplan, under 70\.0%' $(COMPACT_CHECKS)/floorplan_bad/check.log
 	@echo "floorplan check bad input: PASS, the check failed on it"
+
+# spare check of the final layout, whose spares went in before the tree,
+# against each register's reach from the final routed timing
+COMPACT_SPARE_CHECK = $${PYTHON_EXE:-python3} $(SPARE_DIR)/spare_check.py --before-tree \
+  --def $(COMPACT_LAYOUT)/lane_aggregator.def --chains $(COMPACT_LAYOUT)/scan_chains.txt \
+  --reach $(COMPACT_SPARES)/final/reports/register_reach.txt
+
+.PHONY: compact-spare-check compact-spare-check-bad
+compact-spare-check: $(COMPACT_LAYOUT)/scan_chains.txt $(COMPACT_SPARES)/final/reports/register_reach.txt \
+  $(SPARE_DIR)/spare_check.py
+	$(COMPACT_SPARE_CHECK) --netlist $(COMPACT_LAYOUT)/lane_aggregator.v
+
+# the check must fail on a netlist in which a group flop's clock pin is moved
+# onto a cluster flop's leaf of core_clk, which its group's gate does not reach
+compact-spare-check-bad: $(COMPACT_LAYOUT)/scan_chains.txt $(COMPACT_SPARES)/final/reports/register_reach.txt \
+  $(SPARE_DIR)/spare_check.py
+	mkdir -p $(COMPACT_CHECKS)/spare_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  leaf = re.search(r"\.CLK\(([^)]+)\)", text[text.index("spare_c00_flop ("):]).group(1); \
+	  start = text.index("spare_g0_flop_00 ("); end = text.index(";", start); \
+	  sys.stdout.write(text[:start] + re.sub(r"\.CLK\([^)]*\)", ".CLK(" + leaf + ")", text[start:end], count=1) + text[end:])' \
+	  $(COMPACT_LAYOUT)/lane_aggregator.v > $(COMPACT_CHECKS)/spare_bad/lane_aggregator.v
+	! cmp -s $(COMPACT_LAYOUT)/lane_aggregator.v $(COMPACT_CHECKS)/spare_bad/lane_aggregator.v
+	! $(COMPACT_SPARE_CHECK) --netlist $(COMPACT_CHECKS)/spare_bad/lane_aggregator.v \
+	  > $(COMPACT_CHECKS)/spare_bad/check.log
+	grep '^FAIL spare_g0_flop_00/CLK ' $(COMPACT_CHECKS)/spare_bad/check.log
+	@echo "spare check bad input: PASS, the check failed on it"
+
+# the layout's netlist against the patched RTL in the equivalence tool; the
+# release flow keeps its own netlist, since the inner make's synthesis folder
+# would otherwise become the flow's input
+COMPACT_SYNTH_VARS = SYNTH_DIR=$(COMPACT_BUILD)/synth SYNTH_RTL="$(COMPACT_RTL)" FLOW_NETLIST=$(FLOW_NETLIST)
+
+.PHONY: compact-equiv
+compact-equiv: $(COMPACT_LAYOUT)/lane_aggregator.v
+	$(MAKE) --no-print-directory equiv $(COMPACT_SYNTH_VARS) EQUIV_NETLIST=$(COMPACT_LAYOUT)/lane_aggregator.v \
+	  EQUIV_NAME=layout
+
+# the project's own checks on the final netlist and layout
+COMPACT_OWN = CHECK_BUILD=$(COMPACT_CHECKS)/final
+
+.PHONY: compact-signoff-own
+compact-signoff-own: compact-check-scan compact-floorplan-check-bad compact-spare-check compact-spare-check-bad \
+  compact-equiv compact-sim
+	$(MAKE) --no-print-directory check-targets $(COMPACT_OWN) TARGETS_DEF=$(COMPACT_LAYOUT)/lane_aggregator.def \
+	  TARGETS_SPEF=$(COMPACT_LAYOUT)/lane_aggregator.spef \
+	  TARGETS_NETLISTS="$(COMPACT_SYNTH_NETLIST) $(COMPACT_LAYOUT)/lane_aggregator.v" \
+	  READ_PATH_LOGS=$(COMPACT_BUILD)/sim/workload.log
+	$(MAKE) --no-print-directory check-views check-handoff-sdc $(COMPACT_OWN) VIEWS_DIR=$(COMPACT_VIEWS) \
+	  VIEWS_DEF=$(COMPACT_LAYOUT)/lane_aggregator.def
+	$(MAKE) --no-print-directory check-xprop $(COMPACT_OWN) XPROP_NETLIST=$(COMPACT_LAYOUT)/lane_aggregator.v \
+	  CHECK_RTL="$(COMPACT_RTL)"
+	$(MAKE) --no-print-directory check-scan $(COMPACT_OWN) SCAN_DEF=$(COMPACT_LAYOUT)/lane_aggregator.def \
+	  SCAN_REPORT=$(COMPACT_LAYOUT)/scan_chains.txt
+	$(MAKE) --no-print-directory check-resets $(COMPACT_OWN) RESET_NETLIST=$(COMPACT_LAYOUT)/lane_aggregator.v
+
+# sign-off of release 1.6, with release 1.5's bench runs
+COMPACT_SIGNOFF_FLAGS ?=
+
+.PHONY: compact-signoff
+compact-signoff: compact-views compact-sim $(COMPACT_SYNTH_NETLIST)
+	mkdir -p $(COMPACT_CHECKS)
+	signoff run signoff/lane_aggregator_compact.toml $(COMPACT_SIGNOFF_FLAGS) --out build/signoff/lane_aggregator_compact
+	$(MAKE) --no-print-directory compact-signoff-own
+
+# DRC of the GDS under further draws of the sign-off command's windows, with
+# the seeds taken in order from 1, and the windows drawn against the die
+COMPACT_DRC_SEEDS ?= 1 2 3 4 5 6
+COMPACT_DRC_CORES ?= 3
+COMPACT_DRC_RUNS = $(sort $(wildcard build/signoff/lane_aggregator_compact/drc build/signoff/compact_drc_*/drc))
+
+.PHONY: compact-drc-seeds compact-drc-windows
+compact-drc-seeds: $(COMPACT_DRC_SEEDS:%=compact-drc-seed-%)
+
+compact-drc-seed-%: $(COMPACT_LAYOUT)/lane_aggregator.gds $(COMPACT_SRC)/design.json
+	signoff run signoff/lane_aggregator_compact.toml --only drc --seed $* -j $(COMPACT_DRC_CORES) \
+	  --out build/signoff/compact_drc_$*
+
+compact-drc-windows: $(COMPACT_LAYOUT)/lane_aggregator.def fast/drc_windows.py
+	$${PYTHON_EXE:-python3} fast/drc_windows.py --def $< --out $(COMPACT_BUILD)/drc_windows.json \
+	  $(COMPACT_DRC_RUNS) | tee $(COMPACT_BUILD)/drc_windows.txt
+
+# continuous integration: the level's design file, its synthesis and flow
+# through global placement, the floorplan and scan check and the early
+# sign-off on the placed layout
+COMPACT_CI_DIR := build/signoff/ci/compact
+
+.PHONY: compact-ci compact-ci-design compact-ci-early
+compact-ci: compact-ci-design compact-floorplan-check compact-floorplan-check-bad compact-ci-early
+
+compact-ci-design: $(COMPACT_SRC)/design.json
+	signoff run signoff/lane_aggregator_compact.toml --only lock,design --out $(COMPACT_CI_DIR)/design
+
+compact-ci-early: compact-place
+	signoff run signoff/lane_aggregator_compact.toml --early $(COMPACT_FLOW_BUILD)/place.def --out $(COMPACT_CI_DIR)/early
+
+# pictures for the run records: the routed block drawn as the README's, and
+# maps of placement density and estimated congestion
+COMPACT_PICTURE := doc/layout_compact.png
+COMPACT_MAPS_DEF ?= $(COMPACT_FLOW_BUILD)/place.def
+COMPACT_MAPS ?= runs/19_place
+
+.PHONY: compact-picture compact-maps
+compact-picture: $(COMPACT_LAYOUT)/lane_aggregator.def $(COMPACT_FLOW_SRC)/picture.tcl
+	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$(COMPACT_PICTURE) FLOW_BUILD=$(COMPACT_FINAL) \
+	FLOW_PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui $(COMPACT_FLOW_SRC)/picture.tcl > $(COMPACT_FINAL)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(COMPACT_FINAL)/logs/picture.log; exit 1; }
+
+# the map images are cut to a 48-colour palette to keep them small
+compact-maps: $(COMPACT_DIR)/maps.tcl
+	@test -f $(COMPACT_MAPS_DEF) || { echo "no layout at $(COMPACT_MAPS_DEF)"; exit 1; }
+	mkdir -p $(COMPACT_BUILD)/maps
+	MAPS_DEF=$(COMPACT_MAPS_DEF) MAPS_OUT=$(COMPACT_BUILD)/maps/map QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui $(COMPACT_DIR)/maps.tcl > $(COMPACT_BUILD)/maps/maps.log 2>&1 \
+	  || { tail -n 20 $(COMPACT_BUILD)/maps/maps.log; exit 1; }
+	for map in density rudy; do convert $(COMPACT_BUILD)/maps/map_$$map.png -colors 48 $(COMPACT_MAPS)_$$map.png; done

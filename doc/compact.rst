@@ -69,38 +69,46 @@ The budget below counts each unit as routed, with the area of its scan
 flip-flops over plain ones, and the flow's own cells: port buffers, the scan
 enable tree, clock tree buffers, timing repair and hold buffers (release 1.1
 as routed, given in the Specification, section "Cells by unit"), the taps of
-this floorplan and about 87 um2 of spares. Each region's rows are measured
-on the floorplan by ``make compact-regions``, which also gives the density of
-every placed layout.
+this floorplan and about 87 um2 of spares. Each region's rows and the
+density of a layout are measured by ``make compact-regions``. The last two
+columns are the trial's global route without spares and the final layout of
+run 20.
 
-============================  ========  ==========================================  ========  =======
-region                        rows um2  planned content                             um2       planned
-============================  ========  ==========================================  ========  =======
-column by the east pins       3,789     crossbar 652, head queues 1,704,            2,667     70%
+============================  ========  ==========================================  ======  =======  ========  =====
+region                        rows um2  planned content                             um2     planned  global    final
+                                                                                                     route
+============================  ========  ==========================================  ======  =======  ========  =====
+column by the east pins       3,789     crossbar 652, head queues 1,704,            2,667   70%      68.2%     69.4%
                                         controller 118, row port buffers 29,
                                         taps 34, repair and tree 110, spares 20
-strip above lane 0            1,034     lane 0 front end 478, FIFO write side 100,  728       70%
+strip above lane 0            1,034     lane 0 front end 478, FIFO write side 100,  728     70%      70.4%     70.4%
                                         control registers 67, taps 3, repair
                                         and tree 60, spares 15, ports 5
-strip above lane 1            1,034     lane 1 front end and FIFO write side,       661       64%
+strip above lane 1            1,034     lane 1 front end and FIFO write side,       661     64%      69.1%     70.1%
                                         as lane 0 without the registers
-strip above lane 2            1,149     lane 2, as lane 1                           661       58%
-south strip                   459       register slice 44, control registers        277       60%
+strip above lane 2            1,149     lane 2, as lane 1                           661     58%      63.2%     64.2%
+south strip                   459       register slice 44, control registers        277     60%      58.1%     57.9%
                                         200, reset synchronizers 5, APB and
                                         status port buffers 7, repair 20
-channels, nine                1,266     each pair's bank select, capture and        886       70%
-                                        macro input registers (87 a channel),
-                                        taps 10 a channel
-every region                  8,732                                                 5,880     67%
-============================  ========  ==========================================  ========  =======
+channels by 64-bit macros,    844       each pair's bank select, capture and        632     75%      69.4 to   69.9 to
+six                                     macro input registers, taps and repair                       74.7%     74.7%
+channels by sideband          422       the same for the 32-bit macros              254     60%      59.2 to   59.2 to
+macros, three                                                                                        69.0%     69.3%
+every region                  8,732                                                 5,880   67%      67.5%     68.3%
+============================  ========  ==========================================  ======  =======  ========  =====
 
 The crossbar side (crossbar, head queues, their scan flip-flops and the row
 port buffers) takes about 2,390 um2, against about 2,160 um2 of rows east of
 release 1.0's rows on this outline, so the narrower channels are needed. A
 channel keeps 3.24 um of rows between the two macros' halos, for the
 registers that sit between the two sets of macro pins. The FIFO logic that
-does not fit there, about 100 um2 a lane, goes to the lane's strip. No
-region is planned above about 70%. The data flow stays: lanes enter from the
+does not fit there, about 100 um2 a lane, goes to the lane's strip. The
+channels by the 64-bit macros carry more of that logic than those by the
+sideband macros and are planned at their measured 75%. Wider channels, with
+the pairs' halos overlapping behind their pinless backs, were tried at
+global route (run 19): the placer filled them to the same density, and the
+VSS drop rose, so the 5.4 um channels stay. Every other region is planned
+at about 70% or less. The data flow stays: lanes enter from the
 west into their strips, the FIFOs sit in the macro rows, and the head queues,
 crossbar and output register lie in the column by the east pins, with the
 read data crossing the macros on M6.
@@ -133,28 +141,40 @@ Scan
 
 The eight chains are stitched by location after the first global placement,
 as in the release, with the 79 ``apb_pclk`` flip-flops on chain 7 and the
-``core_clk`` flip-flops on chains 0 to 6. Spare flip-flops join no chain.
+``core_clk`` flip-flops on chains 0 to 6. Spare flip-flops join no chain. A
+chain link from a register whose output also feeds logic can run through
+synthesis's inverters and repair's buffers, nine deep in the final layout,
+so the floorplan and scan check follows links up to twelve cells deep on
+this level (eight on the release).
 
 Power grid
 ----------
 
-The grid keeps the release's layers, widths, pitches and offsets, so the
-straps are cut to the smaller outline. The block still draws about 111 mA a
-rail (77.5 mW) on 20% less area, and the power density rises from 2.80 to
-3.49 W/mm2. The M9 supply pins, 1.6 um wide and 167.4 um long, are six on
-each rail: VSS at x = 6.48 + 21.6 k um and VDD at x = 17.28 + 21.6 k um, k =
-0 to 5. VSS has one pin fewer than in releases 1.1 to 1.5 (seven), and VDD
-keeps its six.
+The grid keeps the release's layers, widths and pitches, so the straps are
+cut to the smaller outline. One offset changes: with 5.4 um channels a VSS
+strap of the release's M5 pattern falls on the row ends of each sideband
+channel, where the taps block its vias to the rails, and the first trial's
+global route read 1.02% of drop on VSS there. The M5 pattern therefore moves
+by half its pitch (offset 1.65 um), which put the drop at global route at
+0.82% on VDD and 0.79% on VSS. Straps of the moved pattern that cross a
+sideband macro's edge lose their vias to its M4 pins (330 vias, 55 a
+macro), and the macro's other straps keep theirs.
+
+The block still draws about 111 mA a rail (77.5 mW) on 20% less area, and
+the power density rises from 2.80 to 3.49 W/mm2. The M9 supply pins, 1.6 um
+wide and 167.4 um long, are six on each rail: VSS at x = 6.48 + 21.6 k um
+and VDD at x = 17.28 + 21.6 k um, k = 0 to 5. VSS has one pin fewer than in
+releases 1.1 to 1.5 (seven), and VDD keeps its six.
 
 The specification's 2% of static drop per rail is shared between the router's
 grid, from its bumps to the block's M9 pins, and the block. The router's part
-was 1.0% at 111 mA over seven VSS and six VDD pins, and it scales with the
-current that each pin carries, as the speed grade's split was derived from
-the current. On VSS each pin now carries 18.5 mA against 15.9 mA, so the
-router's part grows by 7/6 to 1.17%, and the block keeps 0.83%. On VDD each
-pin carries the same 18.5 mA. The block's share there stays 1.0%, or 0.88%
-if the router's part is also scaled by the pins' shorter length, and either
-is above VSS's. The level's drop goal is therefore 0.83% on each rail.
+was set at 1.0% for 111 mA over seven VSS pins. Scaled with the current of
+each VSS pin, 18.5 mA against 15.9 mA, it grows by 7/6 to 1.17%, and the
+block keeps 0.83%, the level's drop goal on each rail. The rule is a bound
+that errs on the safe side rather than a model of the router's grid: VDD's
+pins carried 18.5 mA each at the same 1.0%, and the router's total current is
+unchanged. The integration notes give the split and ask for the router's own
+figure for six VSS pins.
 
 Release 1.5's own drop was 0.68% on VDD and 0.57% on VSS. The 18 macros draw
 66 of the 77.5 mW and keep their grid, so most of the drop, which comes from
@@ -181,7 +201,10 @@ use before the tree. In it the spare flip-flops and clock gates join
 ``core_clk`` and each group's 12 flip-flops hang on their group gate, so the
 tree builder balances them with the rest and buffers each group gate's net
 like any gated net. That removes the cause of release 1.4's group flip-flops
-being clocked 12 to 18 ps late. The spare check gets the same mode, in which
+being clocked 12 to 18 ps late. Every spare is kept from the tree builder
+and later repair, since the tree builder otherwise resized the group gates
+and repair swapped the spare flip-flops to RVT in a trial, which the spare
+check rejects. The tree builder accepts kept flip-flops and gates here. The spare check gets the same mode, in which
 it accepts the tree's buffers between a group gate and its flip-flops. Each
 register's reach is checked again on the final routed timing.
 

@@ -433,3 +433,85 @@ M6    The plan said that                 minor     Reworded: two inverters from 
 M7    The plan cited run 18, which had   minor     Run 18's record is written.     runs/, run 18.
       no record.
 ====  =================================  ========  ==============================  ==================================
+
+Release 1.6 compact derivative
+------------------------------
+
+The compact derivative's plan was reviewed against the requirements and the
+plan, with release 1.5's floorplan, flow settings, unit areas, spare stage
+and drop figures. Rows C1 to C5 were raised before the plan was written and
+are fixed in it. A second reviewer, with no part in the plan, then worked the
+written plan against the level's first floorplan, placement, clock tree and
+global route without spares, with its own scripts and the region script, and
+ran no sign-off tool. Rows C6 to C11 are its findings.
+
+====  =================================  ========  ==============================  ==================================
+id    failing case                       severity  fix                             covered by
+====  =================================  ========  ==============================  ==================================
+C1    Rounding the core to the nearest   serious   Width and height are rounded    The floorplan check's floor of
+      site and row gives 69.94% for                down to whole sites and rows:   70.0% on the placed level, with
+      release 1.0's count, under the               128.952 x 167.4 um of core,     a bad input two rows taller
+      70.0% that the floorplan check               70.1%, and 22,231 um2 of die.   (69.90%), and the ``die_area_um2``
+      asks for.                                                                    goal (runs 19 and 20).
+C2    The crossbar side (about 2,390     serious   The channels narrow from 8.64   The budget table in the Compact
+      um2 with scan flip-flops and row             to 5.4 um, which widens the     derivative document, and the
+      port buffers) does not fit the               column to 22.7 um, and every    density by region at placement,
+      about 2,160 um2 east of the                  region is budgeted with scan,   global route and the final
+      release's rows, and a strip                  tree, repair and spare area.    layout (run 19).
+      cannot also take a third of the
+      head queues.
+C3    A spare's reach cannot come from   serious   The reach and the registers'    The spare check on the final
+      placement timing, which has                  slacks come from a routed       layout against each register's
+      ideal clocks and no repair (a                trial of the same placement     reach from the final routed
+      spare adds about 30 ps at no                 without spares.                 timing, with its bad input (run
+      distance).                                                                   20).
+C4    The spare stage picks clock        serious   A mode of the stage and check   The spare check in that mode and
+      leaves among tree nets, so                   for use before the tree:        its bad input, a group flop moved
+      before the tree it stops, and                spares join ``core_clk``, and   onto a leaf that its gate does
+      the check would fail group                   the check accepts tree          not reach; clock skew on the
+      flops behind the tree's                      buffers between a group gate    final layout (run 20).
+      buffers.                                     and its flip-flops.
+C5    With six VSS pins in place of      serious   The split is derived again:     Sign-off goal ``ir_drop_pct`` of
+      seven, each carries 18.5 mA                  0.83% for the block, the        0.83% (run 20).
+      against 15.9 mA, so the router's             level's drop goal.
+      part grows to about 1.17% and a
+      block at 1.0% would let the sum
+      reach 2.17%.
+C6    Five of the nine channels were     moderate  The lo and hi channels are      Density by region at global route
+      above 70% at global route, up to             budgeted at their measured      and on the final layout (runs 19
+      74.9%, since the plan gave them              72 to 75%. Wider channels with  and 20), global route overflow
+      no tree or repair cells and the              the pairs' halos overlapping    and router markers.
+      64-bit pairs need more logic                 were tried (run 19): the
+      than the sideband pairs.                     placer filled them to the same
+                                                   74.7%, and the VSS drop rose,
+                                                   so the 5.4 um channels stay.
+                                                   Global route has no overflow
+                                                   and routing no marker.
+C7    A placement density of 0.70 is     moderate  The setting stays. Regions are  Density by region at placement,
+      not a region cap, and the                    judged by measured density at   global route and the final layout;
+      placer's cells grow by 8.7% up to            placement, global route and     the placer's final overflow,
+      global route, so "matches the                the final layout, not by the    0.0987 (run 19).
+      highest region" is not a reason.             setting.
+C8    The trial's global route read      moderate  The M5 straps move by half      The flow's drop at global route
+      VSS 1.02%: a VSS M5 strap fell on            their pitch (offset 1.65 um),   (0.82% VDD, 0.79% VSS) and the
+      the row ends of the sideband                 which clears the row ends.      sign-off goal ``ir_drop_pct``
+      channels, where the taps blocked             The straps that then cross a    (run 20).
+      its vias.                                    sideband macro's edge lose 330
+                                                   M4-to-M5 vias, listed in the
+                                                   run record.
+C9    The spare cover never ends when    moderate  A register whose reach is       Not run: the trial's least slack
+      a register's reach is under the              within the allowance takes a    is 76.5 ps, so no register is in
+      placing allowance (slack under               site of its own.                that case. The reviewer's own
+      about 45 ps), because its radius                                             script showed the hang.
+      is negative.
+C10   The split scales the router's      minor     The 0.83% is kept as a bound    The integration notes' supply
+      part by the current of a VSS pin,            that errs on the safe side,     section.
+      but VDD's pins already carried               and the integration notes ask
+      18.5 mA each at 1.0%, so the                 the router's owner to confirm
+      rule is not consistent.                      its figure for six VSS pins.
+C11   Scan enable pins exceed the        moderate  Release 1.1's tree stage shows  Sign-off's slew check on the final
+      320 ps slew limit at placement               the same, and the release's     layout (run 20).
+      and after the tree (up to 414                route stages repair them. The
+      ps), and the scan enable tree is             final layout is judged by
+      kept from repair.                            sign-off.
+====  =================================  ========  ==============================  ==================================
