@@ -54,7 +54,7 @@ CI_DIR := build/signoff/ci
 PLACED_NETLIST := $(FLOW_BUILD)/place.v
 
 .PHONY: test ci-function ci-sim ci-layout ci-equiv ci-early ci-resets
-test: ci-function ci-sim ci-layout eco-ci-sim fast-ci spare-ci metal-ci
+test: ci-function ci-sim ci-layout eco-ci-sim fast-ci spare-ci metal-ci compact-ci
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function

@@ -73,9 +73,23 @@ constraints are release 1.4's, and ``make metal-views`` writes its views, of
 the same kinds and made the same way, in build/metal/views/. It replaces
 release 1.4 at the router.
 
+Release 1.6 is a compact derivative with release 1.5's function, cycle for
+cycle, ``LOCK_LOST`` included, for a router that carries two copies of the
+block and asks for a smaller one. It is laid out again from the RTL on an
+outline of 131.112 x 169.560 um (22,231 um2, 20% less than the 27,727 um2 of
+releases 1.1 to 1.5), with the same ports, pin edges and pin order, macros,
+clocks, constraints and grid layers, and with spare cells of release 1.4's
+kinds (Compact derivative). Its pin positions and its M9 supply pins differ,
+so it does not drop into the place of an earlier release: the router places
+it from its own LEF (section "Release 1.6 outline, pins and supply"). ``make
+compact-views`` writes its views, of the same kinds and made the same way,
+in build/compact/views/.
+
 ==================  ===================  ===================================
 router clock        release              views
 ==================  ===================  ===================================
+1.0625 GHz          1.6 (compact)        build/compact/views/ (``make
+                                         compact-views``)
 1.0625 GHz          1.5 (``LOCK_LOST``)  build/metal/views/ (``make
                                          metal-views``)
 1.0625 GHz          1.4 (with spares)    build/spare/views/ (``make
@@ -423,3 +437,52 @@ upper figures. The drop and the power rest on the macros'
 typical-only models and are estimates. Release 1.0 dropped 1.76% on VDD and
 1.43% on VSS and left the router 0.24% and 0.57%. Its supply pins are the
 same as release 1.1's.
+
+Release 1.6 outline, pins and supply
+------------------------------------
+
+Release 1.6 has a die of 131.112 x 169.560 um with the core 1.08 um inside
+each edge. Its pins keep the edges, layers and order of the earlier releases
+and are spread over the shorter edges. Positions are pin centres in N.
+
+================================  ======  =====================================
+ports                             edge    span
+================================  ======  =====================================
+``rx_lane0_*`` (65)               west    y = 49.644 to 59.340 um
+``rx_lane1_*`` (65)               west    y = 103.644 to 113.340 um
+``rx_lane2_*`` (65)               west    y = 157.644 to 166.236 um
+``row_*`` (400)                   east    y = 3.468 to 166.096 um, about
+                                          0.41 um apart, M4 and M6 in turn
+``apb_*``, ``st_*`` (94)          south   x = 3.804 to 105.756 um, on M5
+``core_clk``, ``core_rst_n``,     north   x = 6.348 to 124.764 um, on M5
+``scan_*`` (20)
+================================  ======  =====================================
+
+The M9 supply pins run north to south over the whole core, 1.6 um wide,
+from y = 1.071 to 168.489 um:
+
+=====  =====  ==========  ======  =======  ===================================
+net    layer  direction   width   pitch    strap centres in N
+=====  =====  ==========  ======  =======  ===================================
+VSS    M9     vertical    1.6 um  21.6 um  x = 6.48 + 21.6 k um, k = 0 to 5
+VDD    M9     vertical    1.6 um  21.6 um  x = 17.28 + 21.6 k um, k = 0 to 5
+=====  =====  ==========  ======  =======  ===================================
+
+In FN and S the centres lie at 131.112 um - x. VSS has six pins where the
+earlier releases have seven, and each carries about 18.5 mA of the block's
+111 mA a rail. The split of the specification's 2% is derived again for
+these pins (Compact derivative, section "Power grid"): the router's part
+grows by 7/6 to 1.17%, and the block's own drop is held to 0.83% a rail by
+its sign-off goal. This is a bound that errs on the safe side, and the
+router's owner should confirm its own figure for six VSS pins of 167.4 um.
+
+=====  =========================  ===============  ==========================
+rail   drop in the block          block's share    router's share, to the
+                                                   M9 pins
+=====  =========================  ===============  ==========================
+VDD    RUN20_VDD                  0.83% (5.8 mV)   1.17% (8.2 mV)
+VSS    RUN20_VSS                  0.83% (5.8 mV)   1.17% (8.2 mV)
+=====  =========================  ===============  ==========================
+
+The block's figures are those of run 20. They rest on the macros'
+typical-only models and are estimates.
