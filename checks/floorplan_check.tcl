@@ -313,6 +313,10 @@ set summary [format "core %.2f x %.2f um, utilization %.1f%%" \
   $core_width $core_height [expr {100 * $utilization}]]
 
 # scan chains
+# a level may let a chain link run through more buffers and inverters
+if {![info exists scan_link_depth]} {
+  set scan_link_depth 8
+}
 proc clock_port {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
@@ -373,7 +377,7 @@ proc samples_other_clock {inst} {
 proc chain_loads {net} {
   set found {}
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < $::scan_link_depth && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach net $frontier {
       if {$net eq "NULL"} {

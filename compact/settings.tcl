@@ -23,6 +23,11 @@ set m5_offset 1.65
 # placement
 set place_density 0.70
 
+# scan
+# a chain link from a register whose output also feeds logic runs through
+# synthesis's inverters and repair's buffers, nine deep in the final layout
+set scan_link_depth 12
+
 # spares
 # they go in after placement and before the clock tree
 set spare_before_tree 1
