@@ -304,3 +304,28 @@ command with ``signoff/lane_aggregator_spare.toml`` and the project's own
 checks on the final netlist and layout, among them the spare check: the
 count by cell type and region, every spare's inputs tied and outputs open,
 their clocks, no spare on a chain, and each register's reach.
+
+Before the clock tree
+---------------------
+
+Release 1.6 is laid out again, so its spares go into the placed block before
+the clock tree (Compact derivative, section "Spares"). The spare stage has a
+mode for this (``spare_before_tree``, set in the level's settings). The
+registers' slacks come from a routed trial of the same placement without
+spares, written by ``spare/slacks.tcl``, and a register that the placed block
+has and the file lacks, or the reverse, stops the stage. The reach trial runs
+on the same routed trial. Cover, group sites, placement and ties are as
+above. The spare flip-flops and clock gates then join the ``core_clk`` net
+itself, each group's flip-flops stay on their gate's output, and the tree
+builder balances all of them with the release's registers and buffers each
+group gate's net like any gated net. In this mode every spare is kept from
+the tree builder and repair, flip-flops and gates included, because in a
+trial the tree builder resized the group gates and repair swapped the spare
+flip-flops to RVT. Run 20 gives the figures: 573 cells in 30 clusters (13
+control, 17 datapath) and three groups, 79.8 um2, 1.75% of the placed cells.
+
+A register whose reach is within the 2 um left for legalization takes a
+site of its own, so the cover ends whatever the slacks. The spare check's
+mode ``--before-tree`` accepts the tree's buffers between a group gate and
+its flip-flops, and each register's reach is measured again on the final
+routed timing by ``spare/slacks.tcl``.

@@ -303,6 +303,18 @@ with strobe 1 set survived too: APB4 reads carry no strobes, so no transfer
 can show it, and it was replaced in the list by one that clears on any
 access to 0x010. All 18 are killed.
 
+Release 1.6 runs
+----------------
+
+Release 1.6 has release 1.5's function and runs release 1.5's patched bench
+and model unchanged, on its own copy of the sources (``make compact-sim``).
+No bench fault was found in this release. In its sign-off run the twelve runs
+passed on the RTL and on the routed netlist, with lines at 99.3% and
+branches at 99.1%, and the mutants at 100% overall (30 of 30) and 95% of the
+control mutants (19 of 20), the survivor being the capture valid bit's reset, argued
+in section "Surviving mutants" (runs/, run 20). The bad copies and the 18 mutants of the ``LOCK_LOST`` logic were not
+run again for this release, since its RTL and bench are release 1.5's.
+
 Marker-to-row latency
 ---------------------
 
