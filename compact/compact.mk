@@ -12,7 +12,7 @@ COMPACT_ECO_VARS = ECO_BUILD=$(COMPACT_BUILD) ECO_PATCHES="$(COMPACT_PATCHES)"
 COMPACT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_SRC)/design.json"))["files"]))')
 
 # the inner make builds the same files by release 1.2's rules, so it reads
-# none of the rules below
+# none of the level's rules
 ifneq ($(ECO_BUILD),$(COMPACT_BUILD))
 .PHONY: compact-src compact-synth compact-sim
 compact-src: $(COMPACT_SRC)/design.json
@@ -26,7 +26,6 @@ $(COMPACT_SYNTH_NETLIST): $(COMPACT_SRC)/design.json FORCE
 
 compact-sim: $(COMPACT_SRC)/design.json
 	$(MAKE) --no-print-directory eco-sim $(COMPACT_ECO_VARS)
-endif
 
 # the release's flow scripts, with the level's settings after the release's
 COMPACT_SETTINGS := $(COMPACT_DIR)/settings.tcl
@@ -48,6 +47,12 @@ COMPACT_FLOW_VARS = FLOW_DIR=$(COMPACT_FLOW_SRC) CHECKS_DIR=checks FLOW_BUILD=$(
 .PHONY: compact-floorplan compact-place
 compact-floorplan compact-place: compact-%: $(COMPACT_SYNTH_NETLIST) $(COMPACT_FLOW_SRC)/settings.tcl
 	$(MAKE) --no-print-directory $* $(COMPACT_FLOW_VARS)
+
+# the inner make builds the placed block by the release's rule
+ifneq ($(FLOW_BUILD),$(COMPACT_FLOW_BUILD))
+$(COMPACT_FLOW_BUILD)/place.odb: $(COMPACT_SYNTH_NETLIST) $(COMPACT_FLOW_SRC)/settings.tcl FORCE
+	$(MAKE) --no-print-directory place $(COMPACT_FLOW_VARS)
+endif
 
 # standard cell density by region: the column, the strips and the channels
 COMPACT_REGIONS_DEF ?= $(COMPACT_FLOW_BUILD)/place.def
@@ -328,3 +333,4 @@ compact-maps: $(COMPACT_DIR)/maps.tcl
 	  $(OPENROAD) -gui $(COMPACT_DIR)/maps.tcl > $(COMPACT_BUILD)/maps/maps.log 2>&1 \
 	  || { tail -n 20 $(COMPACT_BUILD)/maps/maps.log; exit 1; }
 	for map in density rudy; do convert $(COMPACT_BUILD)/maps/map_$$map.png -colors 48 $(COMPACT_MAPS)_$$map.png; done
+endif
