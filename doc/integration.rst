@@ -303,6 +303,7 @@ modes (run 18), 2.6 ps less than release 1.4, on the scan input of one of
 its three new flops, which are clocked after the block's other registers.
 That is within the 10 ps that the block keeps, and flat timing at the top,
 which reads 4 to 6 ps worse, leaves at least 5.5 ps there.
+Release 1.6 leaves +14.7 ps at FF in both modes (run 20).
 
 Hand-off constraints
 --------------------
@@ -480,8 +481,8 @@ router's owner should confirm its own figure for six VSS pins of 167.4 um.
 rail   drop in the block          block's share    router's share, to the
                                                    M9 pins
 =====  =========================  ===============  ==========================
-VDD    RUN20_VDD                  0.83% (5.8 mV)   1.17% (8.2 mV)
-VSS    RUN20_VSS                  0.83% (5.8 mV)   1.17% (8.2 mV)
+VDD    0.69% (4.8 mV)             0.83% (5.8 mV)   1.17% (8.2 mV)
+VSS    0.60% (4.2 mV)             0.83% (5.8 mV)   1.17% (8.2 mV)
 =====  =========================  ===============  ==========================
 
 The block's figures are those of run 20. They rest on the macros'

@@ -64,6 +64,22 @@ run  what                        commit   stage         WNS    TNS    hold   ove
 18   release 1.5, --record       a140e7f  sign-off      +84.5  0      +11.5  n/a       0      5,810
 18   release 1.5                 4d397f4  sign-off      +84.5  0      +11.5  n/a       0      5,810
 18   1.5, DRC alone, 27 seeds    work     sign-off      n/a    n/a    n/a    n/a       0      5,810
+19   1.6, first floorplan        10a63f5  global route  +66.4  0      +10.1  0         n/a    5,862
+19   1.6, macros 1.08 um east    work     global route  +76.7  0      +10.0  0         n/a    n/a
+19   1.6, M5 offset 1.65 um      work     global route  +59.9  0      +10.0  0         n/a    5,885
+19   1.6, 5.94 um channels       work     global route  +59.4  0      +8.5   0         n/a    n/a
+19   1.6, trial without spares   ece3e50  routed        +76.5  0      +10.2  n/a       0      5,896
+20   1.6, first build to GDS     ece3e50  routed        +79.7  0      +15.8  n/a       0      5,950
+20   1.6, sign-off, no record    ece3e50  sign-off      +92.6  0      +14.7  n/a       0      5,835
+20   release 1.1 rebuilt         ca87685  sign-off      +85.3  0      +15.1  0         0      5,694
+20   release 1.2 rebuilt         ca87685  sign-off      +84.8  0      +15.1  n/a       0      5,722
+20   release 1.3 rebuilt         ca87685  sign-off      +60.0  0      +13.0  1 track   0      5,733
+20   release 1.4 rebuilt         ca87685  sign-off      +84.5  0      +14.1  n/a       0      5,810
+20   release 1.5 rebuilt         ca87685  sign-off      +84.5  0      +11.5  n/a       0      5,810
+20   1.6, --record, no rule      61ddbe4  none          n/a    n/a    n/a    n/a       n/a    n/a
+20   1.6, --record, ERROR        ce55588  sign-off      +92.6  0      +14.7  n/a       0      5,835
+20   1.6, --record               ce55588  sign-off      +92.6  0      +14.7  n/a       0      5,835
+20   release 1.6                 1b00992  sign-off      +92.6  0      +14.7  n/a       0      5,835
 ===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Rows of
