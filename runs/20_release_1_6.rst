@@ -195,35 +195,37 @@ DRC
 
 ``make compact-drc-seeds`` ran the deck alone on the GDS of the working
 build, whose DEF and netlist equal the release run's byte for byte, for
-seeds 1 to 9 and 13 to 21, taken in order, two or three at a time. Every run passed with
+seeds 1 to 36, taken in order, two or three at a time. Every run passed with
 no judged marker. The sign-off command draws 47 of the die's 238 windows of
 10 um a run, mostly where the standard cells are, so the windows over the
 macro rows' insides come up seldom, and the last column, a 1.1 um strip
 along the east edge, is never the centre of a drawn window. With the
-default draw of the record run, ``make compact-drc-windows`` counts::
+default draw of the working sign-off run, ``make compact-drc-windows``
+counts::
 
-    drawn: 161 of 238 windows in 19 runs, 68% of the die
+    drawn: 176 of 238 windows in 37 runs, 74% of the die
       160 um  #############.
       150 um  .############.
-      140 um  .....#..#.###.
+      140 um  ..#..#..#.###.
       130 um  ..#..##.#.###.
-      120 um  ..##.#.######.
+      120 um  ..###########.
       110 um  #############.
       100 um  #############.
-       90 um  .##.##..#.###.
-       80 um  ..#..#..#.###.
-       70 um  ..#..#..#####.
-       60 um  #.#..##.#.###.
+       90 um  .##.##..#####.
+       80 um  ..#..##.#.###.
+       70 um  .#####..#####.
+       60 um  #.#.#####.###.
        50 um  #############.
-       40 um  #.#.##.######.
+       40 um  #############.
        30 um  .##.###.#.###.
-       20 um  ..#..#..#####.
+       20 um  ..####..#####.
        10 um  ..#..##.#####.
         0 um  #############.
 
-The 77 windows left (``.`` above) were not checked, so the 90% aimed at
-was not reached. They are the 17 windows of the east strip and windows over
-the macros of every lane row, away from the channels and strips.
+The 62 windows left (``.`` above) were not checked, so the 90% aimed at
+was not reached. They are the 17 windows of the east strip and 45
+windows over the insides of the macro rows, away from the channels and
+strips. The new windows grew by about one a run over the last ten seeds.
 
 Not checked
 -----------

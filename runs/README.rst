@@ -80,6 +80,7 @@ run  what                        commit   stage         WNS    TNS    hold   ove
 20   1.6, --record, ERROR        ce55588  sign-off      +92.6  0      +14.7  n/a       0      5,835
 20   1.6, --record               ce55588  sign-off      +92.6  0      +14.7  n/a       0      5,835
 20   release 1.6                 1b00992  sign-off      +92.6  0      +14.7  n/a       0      5,835
+20   1.6, DRC alone, 36 seeds    work     sign-off      n/a    n/a    n/a    n/a       0      5,835
 ===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Rows of
