@@ -5,10 +5,16 @@ COMPACT_BUILD := build/compact
 COMPACT_SRC := $(COMPACT_BUILD)/src
 COMPACT_SYNTH_NETLIST := $(COMPACT_BUILD)/synth/lane_aggregator.v
 
-# release 1.5's patches, after release 1.2's two and in this order, on a copy
-# in the level's own build folder, built and synthesized by release 1.2's rules
-COMPACT_PATCHES := $(METAL_PATCHES)
-COMPACT_ECO_VARS = ECO_BUILD=$(COMPACT_BUILD) ECO_PATCHES="$(COMPACT_PATCHES)"
+# release 1.5's patches after release 1.2's two, then the register path mends
+# and their bench, in this order, on a copy in the level's own build folder,
+# built and synthesized by release 1.2's rules
+COMPACT_PATCHES := $(METAL_PATCHES) $(ECO_DIR)/register_path_rtl.patch
+
+# the release's functional constraints with those of the core reset handshake
+COMPACT_SDC := $(COMPACT_BUILD)/constraints/lane_aggregator_func.sdc
+COMPACT_SDC_PARTS := constraints/lane_aggregator_func.sdc constraints/reset_flag_func.sdc
+
+COMPACT_ECO_VARS = ECO_BUILD=$(COMPACT_BUILD) ECO_PATCHES="$(COMPACT_PATCHES)" SYNTH_SDC=$(COMPACT_SDC)
 COMPACT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_SRC)/design.json"))["files"]))')
 
 # the inner make builds the same files by release 1.2's rules, so it reads
@@ -18,10 +24,15 @@ ifneq ($(ECO_BUILD),$(COMPACT_BUILD))
 compact-src: $(COMPACT_SRC)/design.json
 compact-synth: $(COMPACT_SYNTH_NETLIST)
 
+$(eval $(call content_stamp,$(COMPACT_BUILD)/stamps/sdc.sha,$(COMPACT_SDC_PARTS)))
+$(COMPACT_SDC): $(COMPACT_BUILD)/stamps/sdc.sha
+	mkdir -p $(@D)
+	cat $(COMPACT_SDC_PARTS) > $@
+
 $(COMPACT_SRC)/design.json: FORCE
 	$(MAKE) --no-print-directory eco-src $(COMPACT_ECO_VARS)
 
-$(COMPACT_SYNTH_NETLIST): $(COMPACT_SRC)/design.json FORCE
+$(COMPACT_SYNTH_NETLIST): $(COMPACT_SRC)/design.json $(COMPACT_SDC) FORCE
 	$(MAKE) --no-print-directory eco-synth $(COMPACT_ECO_VARS)
 
 compact-sim: $(COMPACT_SRC)/design.json
@@ -42,7 +53,7 @@ $(COMPACT_FLOW_SRC)/settings.tcl: $(COMPACT_BUILD)/stamps/flow_src.sha
 # floorplan, scan and placement in the level's folder
 COMPACT_FLOW_BUILD := $(COMPACT_BUILD)/flow
 COMPACT_FLOW_VARS = FLOW_DIR=$(COMPACT_FLOW_SRC) CHECKS_DIR=checks FLOW_BUILD=$(COMPACT_FLOW_BUILD) \
-  FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC)
+  FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) FLOW_SDC=$(COMPACT_SDC)
 
 .PHONY: compact-floorplan compact-place
 compact-floorplan compact-place: compact-%: $(COMPACT_SYNTH_NETLIST) $(COMPACT_FLOW_SRC)/settings.tcl
@@ -67,7 +78,7 @@ compact-regions: $(COMPACT_DIR)/regions.tcl
 # the registers' slacks and the reach of a detour through a spare
 COMPACT_TRIAL := $(COMPACT_BUILD)/trial
 COMPACT_TRIAL_VARS = FLOW_DIR=$(COMPACT_FLOW_SRC) CHECKS_DIR=checks FLOW_BUILD=$(COMPACT_TRIAL) \
-  FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC)
+  FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) FLOW_SDC=$(COMPACT_SDC)
 
 # the inner make takes the copied placement as it stands and reads none of
 # the rules below
@@ -130,7 +141,7 @@ COMPACT_FINAL := $(COMPACT_BUILD)/final
 COMPACT_LAYOUT := $(COMPACT_BUILD)/layout
 COMPACT_VIEWS := $(COMPACT_BUILD)/views
 COMPACT_FINAL_VARS = FLOW_DIR=$(COMPACT_FLOW_SRC) CHECKS_DIR=checks FLOW_BUILD=$(COMPACT_FINAL) \
-  FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) LAYOUT_DIR=$(COMPACT_LAYOUT) VIEW_DIR=$(COMPACT_VIEWS) \
+  FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) FLOW_SDC=$(COMPACT_SDC) LAYOUT_DIR=$(COMPACT_LAYOUT) VIEW_DIR=$(COMPACT_VIEWS) \
   HANDOFF_DIR=$(COMPACT_FINAL)/handoff
 
 COMPACT_STAGES := cts groute route eco layout views
@@ -247,7 +258,7 @@ compact-spare-check-bad: $(COMPACT_LAYOUT)/scan_chains.txt $(COMPACT_SPARES)/fin
 # the layout's netlist against the patched RTL in the equivalence tool; the
 # release flow keeps its own netlist, since the inner make's synthesis folder
 # would otherwise become the flow's input
-COMPACT_SYNTH_VARS = SYNTH_DIR=$(COMPACT_BUILD)/synth SYNTH_RTL="$(COMPACT_RTL)" FLOW_NETLIST=$(FLOW_NETLIST)
+COMPACT_SYNTH_VARS = SYNTH_DIR=$(COMPACT_BUILD)/synth SYNTH_RTL="$(COMPACT_RTL)" SYNTH_SDC=$(COMPACT_SDC) FLOW_NETLIST=$(FLOW_NETLIST)
 
 .PHONY: compact-equiv
 compact-equiv: $(COMPACT_LAYOUT)/lane_aggregator.v
@@ -255,7 +266,7 @@ compact-equiv: $(COMPACT_LAYOUT)/lane_aggregator.v
 	  EQUIV_NAME=layout
 
 # the project's own checks on the final netlist and layout
-COMPACT_OWN = CHECK_BUILD=$(COMPACT_CHECKS)/final
+COMPACT_OWN = CHECK_BUILD=$(COMPACT_CHECKS)/final FLOW_SDC=$(COMPACT_SDC) TARGETS_SDC=$(COMPACT_SDC) RESET_SDC=$(COMPACT_SDC)
 
 .PHONY: compact-signoff-own
 compact-signoff-own: compact-check-scan compact-floorplan-check-bad compact-spare-check compact-spare-check-bad \

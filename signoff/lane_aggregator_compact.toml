@@ -1,5 +1,5 @@
 include = "signoff/lane_aggregator_compact.limits.toml"
-# release 1.5's patched copy of the RTL, bench and model
+# release 1.5's patched copy of the RTL, bench and model, with the register path mends
 design = "build/compact/src/design.json"
 
 [vars]
@@ -14,7 +14,7 @@ gds = "$layout/lane_aggregator.gds"
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/lane_aggregator_func.sdc"]
+sdc = ["constraints/lane_aggregator_func.sdc", "constraints/reset_flag_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -49,6 +49,11 @@ modes = ["func"]
 reason = "the core-reset flag: the synchronized core reset clears the first two stages of a four-stage reset synchronizer on apb_pclk"
 
 # register access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_flag.stage4*"]
+reason = "the core-reset flag, two stages on core_clk that run through the core reset, for the core's reset handshake"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_slice.request$*"]
