@@ -150,12 +150,18 @@ a realignment.
 bits   field       reset  function
 =====  ==========  =====  ====================================================
 1:0    ``LANE``    0      lane whose next written block is corrupted
-8      ``ARM``     0      write 1 to arm; cleared when the block is written
+8      ``ARM``     0      write 1 to arm; cleared when the block is accepted
 =====  ==========  =====  ====================================================
 
-When armed, the next block written to the FIFO of lane ``LANE`` has parity
-bit 0 (the bit of payload byte 0) inverted and its injected flag set. ``ARM``
-reads 1 until that write. A write of 0 to ``ARM`` disarms. ``LANE`` of 3 arms
+When armed, the next block that lane ``LANE`` accepts into its write register
+has parity bit 0 (the bit of payload byte 0) inverted and its injected flag
+set. ``ARM`` clears in the core cycle in which that block is accepted, whether
+or not the block is committed later, so a flush that empties the write
+register discards the corrupted block, as a flush of the FIFO does. A write to
+``INJECT`` that the core performs in that cycle stands. The accepted block
+takes the old value, and the written value is what ``INJECT`` holds
+afterwards, so a write that re-arms the same lane in that cycle corrupts that
+lane's next block too. A write of 0 to ``ARM`` disarms. ``LANE`` of 3 arms
 nothing.
 
 ``STATUS`` (0x010), read-only but for ``LOCK_LOST``
@@ -194,7 +200,10 @@ bits   field       function
 29:20  ``LANE2``   the same for lane 2 (0 in two-lane mode)
 =====  ==========  ===========================================================
 
-The fields are loaded at each alignment and are zero after reset.
+At each alignment the fields are computed from the held counts of the cycle in
+which alignment is decided, and show them from the cycle after ``st_aligned``
+rises. A read before that returns the previous values. The fields are zero
+after reset.
 
 ``FILL_MAX`` (0x018), kind rc
 
@@ -221,14 +230,17 @@ and are not changed by an APB reset.
 Counters
 ~~~~~~~~
 
-Every counter is 16 bits wide, in bits 15:0, and saturates at 0xFFFF. A lane's
-counters count only while the lane is active. ``BAD_HEADER`` counts bad
-headers on a locked lane, including the one that drops lock. ``LOCK_LOSS``
-counts each drop from locked to hunting. ``MARKER_FAULT`` counts wrong-lane
-markers at the write side and lost or misplaced markers and wrong sequence
-numbers at the controller. ``OVERFLOW`` counts dropped blocks. ``PARITY_ERROR``
-counts taken blocks whose byte parity fails. ``REALIGN_COUNT`` counts flushes,
-including the one after reset.
+Every counter is 16 bits wide, in bits 15:0, and saturates at 0xFFFF. An
+event counts only if its lane is active in the cycle in which the counter
+counts it, which for a bad header or a lock loss is the cycle after the header
+check. A bad header that lane 2 checks in the cycle of a write that makes it
+idle is therefore not counted. ``BAD_HEADER`` counts bad headers on a locked
+lane, including the one that drops lock. ``LOCK_LOSS`` counts each drop from
+locked to hunting. ``MARKER_FAULT`` counts wrong-lane markers at the write side
+and lost or misplaced markers and wrong sequence numbers at the controller.
+``OVERFLOW`` counts dropped blocks. ``PARITY_ERROR`` counts taken blocks whose
+byte parity fails. ``REALIGN_COUNT`` counts flushes, including the one after
+reset.
 
 Colliding requests
 ------------------
@@ -242,31 +254,40 @@ An APB transfer and a core reset            The transfer takes effect in the
                                             synchronized core-reset flag is
                                             seen before the synchronized
                                             acknowledge, the transfer ends with
-                                            ``apb_pslverr`` and read data 0; a
-                                            write then has no effect, or its
-                                            effect is undone by the reset. If
-                                            the acknowledge is seen first, the
+                                            ``apb_pslverr`` and read data 0,
+                                            and a write has no effect. The core
+                                            never performs it after its reset,
+                                            and the reset undoes it if the core
+                                            performed it before. If the
+                                            acknowledge is seen first, the
                                             transfer ends normally and the
                                             reset then returns every register
                                             to its reset value. Either way the
                                             registers hold their reset values
                                             after the core reset, and the next
                                             transfer completes normally.
-A transfer that starts during a core reset  Ends with ``apb_pslverr`` and
-                                            no effect. It ends in its first
-                                            access cycle once the slice sees
-                                            the core-reset flag, which is set
-                                            at most three ``core_clk`` edges
-                                            and three ``apb_pclk`` edges after
-                                            ``core_rst_n`` falls.
+A transfer that starts during a core reset  Ends with ``apb_pslverr`` and no
+                                            effect. It ends in its first access
+                                            cycle once the slice sees the
+                                            core-reset flag, which is set at
+                                            most three ``core_clk`` edges and
+                                            three ``apb_pclk`` edges after
+                                            ``core_rst_n`` falls. A request
+                                            that the slice raised before it saw
+                                            the flag is never performed.
 A transfer in the first cycle after a       Ends with ``apb_pslverr`` and no
-core reset ends                             effect while the core-reset flag is
-                                            still set, which it is for four
-                                            ``core_clk`` and up to five
+core reset ends                             effect. After a short core reset
+                                            the slice can see the core-reset
+                                            flag set only after ``core_rst_n``
+                                            rises, and the flag stays set for
+                                            four ``core_clk`` and up to five
                                             ``apb_pclk`` edges after
-                                            ``core_rst_n`` rises. The first
-                                            transfer that starts after the flag
-                                            clears completes normally.
+                                            ``core_rst_n`` rises. The core
+                                            performs no request until it has
+                                            seen the flag set and then clear.
+                                            The first transfer that starts
+                                            after the flag clears completes
+                                            normally.
 An APB transfer and an APB reset            A transfer that completes before
                                             the slice takes the synchronized
                                             reset, two or three ``apb_pclk``
@@ -296,14 +317,24 @@ core cycle                                  the increment.
 A counter increment and its clear in one    The clear wins over the old value
 core cycle                                  and the event counts: the counter
                                             reads 1.
-A change of lane mode in mid-traffic        Realigns. Rows already released are
-                                            delivered, the partial row in the
-                                            packer is dropped, and rows of the
-                                            new mode follow the next alignment.
-A change of ``LOCK_CFG`` in mid-traffic     Applies from the next header. Runs
-                                            and window counts already reached
-                                            are kept.
-A write to ``INJECT`` while armed           The new value replaces the old.
+A change of lane mode in mid-traffic        Realigns. No take is made from the
+                                            cycle after the core performs the
+                                            write until the flush. Rows already
+                                            released are delivered, the partial
+                                            row in the packer is dropped, and
+                                            rows of the new mode follow the
+                                            next alignment.
+A change of ``LOCK_CFG`` in mid-traffic     The header checked in the cycle
+                                            after the core performs the write
+                                            uses the old thresholds, and the
+                                            new ones apply from the header
+                                            checked two cycles after the write.
+                                            Runs and window counts already
+                                            reached are kept.
+A write to ``INJECT`` while armed           The new value replaces the old, in
+                                            the core cycle in which ``ARM``
+                                            clears too, as given under
+                                            ``INJECT``.
 A clear of ``FILL_MAX`` and a count above   The clear wins over the old value,
 a field in one core cycle                   and the count of that cycle is
                                             kept: the field reads that count.

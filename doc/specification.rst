@@ -101,8 +101,12 @@ header is checked in the cycle in which the block completes.
 
 A field value of zero acts as the field's largest count plus one (128 for
 GOOD and WINDOW, 64 for BAD), because each comparison is against the field
-minus one in the counter's own width. A change of ``LOCK_CFG`` applies from
-the next header. After lock is dropped the next bad header slips.
+minus one in the counter's own width. A count at or above that value meets it,
+so a field lowered below a count already reached acts at the next header it
+applies to. The header checked in the cycle after the core performs a write to
+``LOCK_CFG`` still uses the old thresholds, and the new ones apply from the
+header checked two cycles after the write. After lock is dropped the next bad
+header slips.
 
 The slip loop closes in one cycle. The four header bits are selected from the
 window by their own 4-bit multiplexer in parallel with the 132-bit block
@@ -111,15 +115,17 @@ count decisions, the slip choice and the new value of ``avail`` never passes
 through the wide shifter. The terminal counts compare against registered
 thresholds.
 
-A block is passed on to the FIFO only if its lane is active and is locked
-once the block's own header has been counted. The block whose header completes
-the run is therefore the first one written, and the block whose header drops
-lock is not written. A bad header that is written is flagged in the sideband.
-A lane that becomes active (lane 2, on a change from two to three lanes)
-restarts from an empty window, hunting, with its counts and descrambler
-history cleared. The restart takes the first cycle in which the lane is
-active, and a word that reaches the lane's input in that cycle is discarded,
-so the window starts with the word of the next cycle.
+A block is passed on to the FIFO only if its lane is active and is locked once
+the block's own header has been counted. The block whose header completes the
+run is therefore the first one written, and the block whose header drops lock
+is not written. A bad header that is written is flagged in the sideband. A
+change of ``CTRL.THREE_LANES`` reaches the front ends in the cycle after the
+core performs the write, as it reaches the controller. A lane that becomes
+active (lane 2, on a change from two to three lanes) restarts from an empty
+window, hunting, with its counts and descrambler history cleared. The restart
+takes the first cycle in which the lane is active, and a word that reaches the
+lane's input in that cycle is discarded, so the window starts with the word of
+the next cycle.
 
 Descrambler
 -----------
@@ -250,11 +256,11 @@ queue is not empty:
 
 An event raises the flush in the cycle after the controller sees it. A lock
 loss is seen in the cycle after the header check that drops lock, an overflow
-and a wrong-lane marker in the cycle after the write register refuses or
-consumes the block, a register write or a lane-mode change in the cycle after
-the core performs the access, and the controller's own marker checks in the
-cycle in which it makes them. The flush cycle's own blocks are dropped, and the
-search starts in the next cycle.
+and a wrong-lane marker in the cycle in which the write register refuses or
+consumes the block (t + 4), a register write or a lane-mode change in the cycle
+after the core performs the access, and the controller's own marker checks in
+the cycle in which it makes them. The flush cycle's own blocks are dropped, and
+the search starts in the next cycle.
 
 Since every flagged head was written after the flush, skew can never pair
 markers of different rows. At alignment each lane's skew is recorded: the
@@ -273,8 +279,11 @@ block, that block included. When its count has reached ``MARKER_PERIOD``, its
 next block must carry the marker-follows flag with the sequence number one
 more than the last. A missing flag is a lost marker, and a flag anywhere else,
 or a wrong sequence number, is a marker fault. Either counts in the lane's
-``MARKER_FAULT`` counter and realigns. The check is made on the heads before a
-take, and a take that would include such a head is not made.
+``MARKER_FAULT`` counter in the cycle after the check, which is the flush
+cycle, and realigns. The check is made on the heads of the next take, in the
+cycle in which every block of that take is at a head, and a take that would
+include such a head is not made. A lost marker on a leading lane is therefore
+found when the lagging lane's block of the same take arrives.
 
 The protocol models (Model checking, section "Decisions") needed these
 rules, which the
@@ -319,8 +328,8 @@ lanes N  width   take                      packer
 =======  ======  ========================  ====================
 
 Byte parity of every taken block is checked at the take register, and an
-error counts in the lane's ``PARITY_ERROR`` counter. The block is delivered
-unchanged.
+error counts in the lane's ``PARITY_ERROR`` counter in the next cycle
+(take + 2). The block is delivered unchanged.
 
 Timing of a row
 ---------------
@@ -370,15 +379,26 @@ the transfer with ``apb_pready`` and drops the request; the core drops the
 acknowledge. The slice starts no new request until it sees the acknowledge
 low. Address, data and strobes stay stable while the request is high.
 
-The core acts only on a request edge that it sees after its own reset ends:
-its edge detector leaves reset as if the request were high. The read-data
-holding register is outside the core reset, so its value stays stable while
-the acknowledge returns. The core reset reaches ``apb_pclk`` through a flag, a
-reset synchronizer on ``apb_pclk`` whose input is the core's synchronized
-reset. The flag is set two or three ``apb_pclk`` edges after the core's
-synchronized reset asserts, however short the core reset, and clears four
-``apb_pclk`` edges after it is released. A transfer during which the slice
-sees the flag set ends with ``apb_pslverr``.
+The core reset reaches ``apb_pclk`` through a flag, a reset synchronizer on
+``apb_pclk`` whose input is the core's synchronized reset. The flag is set two
+or three ``apb_pclk`` edges after the core's synchronized reset asserts,
+however short the core reset, even when the reset has already ended by then.
+It clears four ``apb_pclk`` edges after the core's synchronized reset is
+released. A transfer during which the slice sees the flag set ends with
+``apb_pslverr``.
+
+The flag is brought back onto ``core_clk`` by a two-stage synchronizer that
+keeps running through the core reset. After its reset the core takes no
+request until it has seen the flag set and then clear again, which makes it
+ready three or four ``core_clk`` edges after the flag clears, before the slice
+can raise the next request. A request that is high when the core's reset ends
+is not new, and one that falls and rises again before the core is ready is
+taken once it is. A request that the slice raises before it sees the flag is
+therefore never performed after the core reset, for a reset of any length and
+any phase of the two clocks, and a transfer that ends with ``apb_pslverr``
+because of a core reset has no effect. The read-data holding register is
+outside the core reset, so its value stays stable while the acknowledge
+returns.
 
 Fill high-water register
 ------------------------
