@@ -13,9 +13,12 @@ the base layer of the next revision, so it carries spare cells.
 The design is release 1.2's RTL with release 1.2's two patches and release
 1.5's two (``LOCK_LOST`` and its bench change), applied in that order to a
 copy in the level's build folder and synthesized as release 1.5's copy is.
-``LOCK_LOST`` is ordinary RTL here. No RTL change is planned. Ports, pin
-edges and order, the 18 macros and their pairing, clocks, modes, the
-constraints, the eight scan chains and the grid's layers are the block's.
+``LOCK_LOST`` is ordinary RTL here. Release 1.6 needed no RTL change of its
+own. Release 1.7 is the same level with the register path's patches applied
+after these, and its functional constraints add those of the core reset
+handshake (Register path change plan). Ports, pin edges and order, the 18
+macros and their pairing, clocks, modes, the constraints, the eight scan
+chains and the grid's layers are the block's.
 The layout scripts are the release's, run from a copy with the level's
 settings (``compact/settings.tcl``) appended, so that releases 1.1 to 1.5
 build as before.

@@ -43,13 +43,16 @@ L1    Realignment kept stale or gapped   serious   Every realignment flushes    
 L2    A core reset did not reach         serious   The clock gate wrapper forces   Bench run ``core_reset`` (counters
       registers behind a closed clock              its enable on during its        read back after a mid-traffic
       gate.                                        domain's reset.                 reset) and gate-level simulation.
-L3    An APB access overlapping a short  serious   Core reset flag set             Bench runs ``core_reset`` and
-      core reset could take effect and             asynchronously on the APB       ``apb_reset`` (accesses in
-      be answered with an error.                   clock, edge detector that       mid-transfer and in the first
-                                                   leaves reset as if the request  cycle after each reset).
-                                                   were high, read-data holding
-                                                   register outside the core
-                                                   reset.
+L3    An APB access overlapping a short  serious   Core reset flag on the APB      Bench runs ``core_reset`` and
+      core reset could take effect and             clock, read-data holding        ``apb_reset`` (accesses in
+      be answered with an error.                   register outside the core       mid-transfer and in the first
+                                                   reset, and the reset handshake  cycle after each reset, and
+                                                   of release 1.7: after its       back-to-back writes around
+                                                   reset the core takes no         short core resets in release
+                                                   request until it has seen the   1.7). Releases 1.1 to 1.6 lack
+                                                   flag set and clear, and the     the handshake (rows P1 and P3).
+                                                   slice raises one only after
+                                                   three clear reads of the flag.
 L4    The packer carry survived          serious   Every realignment clears the    Bench run ``two_lanes``
       realignment, shifting every later            packer carry and take           (realignment at each carry phase
       row by two blocks in two-lane                position.                       in two-lane mode).
@@ -514,4 +517,70 @@ C11   Scan enable pins exceed the        moderate  Release 1.1's tree stage show
       and after the tree (up to 414                route stages repair them. The
       ps), and the scan enable tree is             final layout is judged by
       kept from repair.                            sign-off.
+====  =================================  ========  ==============================  ==================================
+
+Release 1.7 register path change
+--------------------------------
+
+Rows P1 and P2 are the faults that the change mends, each shown by a case in
+the simulator on release 1.6's RTL. The Register path change plan was then
+reviewed against the requirements and the plan by a reviewer with no part in
+it, who worked the cases by hand and in a model of its own and ran no design
+tool. Rows P3 to P10 are its findings.
+
+====  =================================  ========  ==============================  ==================================
+id    failing case                       severity  fix                             covered by
+====  =================================  ========  ==============================  ==================================
+P1    Back-to-back writes with a core    serious   After its reset the core takes  Bench run ``core_reset``: the
+      reset of 200 to 500 ps, 0.3 to 2             no request until it has seen    writes around short core resets
+      ns into the second transfer's                the core-reset flag set and     at several lengths and offsets,
+      access phase: the core, out of               then clear again.               each register read back; it fails
+      reset before the slice sees the                                              on release 1.6's RTL (run 21).
+      flag, performs the write, which
+      then ends with ``apb_pslverr``.
+P2    A second write of ``INJECT`` in    minor     ``ARM`` clears in the accept    Bench run ``registers_parity``:
+      the cycle in which the armed                 cycle, where a write already    the re-arm in the accept cycle,
+      block is accepted is cleared by              wins.                           parity errors counted; it fails
+      the FIFO's late done pulse, so                                               on release 1.6's RTL (run 21).
+      one corruption is lost.
+P3    Two core resets of 300 ps, 30 ns   serious   The slice raises a request      Bench run ``core_reset``: writes
+      apart: the second clears the                 only after the flag has read    between two 300 ps core resets 26
+      flag's first stages after the                clear at three ``apb_pclk``     to 37.5 ns apart; it fails on a
+      first release has reached stage              edges in a row.                 slice with one clear read
+                                                                                   (``make compact-sim-bad-slice``,
+                                                                                   run 21).
+      3, so the flag reads clear for
+      one or two edges, the core
+      becomes ready, and a write is
+      performed and ended with
+      ``apb_pslverr``.
+P4    In ``scan_mode`` a core reset      minor     None in the design: the tester  Specification, section "Test
+      pulse that spans a ``core_clk``              drives both resets in           modes", states the limit.
+      edge but no ``apb_pclk`` edge                ``scan_mode``. The
+      leaves a high request not new,               specification limits the
+      so the transfer never ends.                  handshake to a reset that
+                                                   spans an edge of both clocks.
+P5    A core reset overlapping an APB    minor     The interface reference gives   None beyond the existing
+      reset: the row for a transfer                the row for an APB reset alone  ``apb_reset`` and ``core_reset``
+      after an APB reset promised a                and one for both.               runs, which reset one domain at a
+      normal end, but the flag can                                                 time.
+      still be set.
+P6    The plan gave 20 to 30 ns for      minor     10 to 30 ns.                    The plan.
+      two or three ``apb_pclk`` edges.
+P7    With ``apb_pclk`` above about 266  minor     The sentence is removed. A      None: the design runs the APB
+      MHz the slice can raise a                    request that arrives before     clock at 100 MHz.
+      request before the core is                   the core is ready is held and
+      ready, which the specification               taken once it is.
+      denied.
+P8    A write of ``LANE`` alone in the   minor     A write wins over the clear in  Bench run ``registers_parity``: a
+      accept cycle: its outcome was                each byte that it writes, so    write of ``LANE`` alone in the
+      not given.                                   ``ARM`` clears.                 release sweep (run 21).
+P9    A block offered in a flush cycle:  minor     It is not accepted, so ``ARM``  The interface reference,
+      whether it clears ``ARM`` was                stays set.                      ``INJECT``. Not in the bench.
+      not given.
+P10   The plan's term ``block_accept &   minor     The plan says that each lane's  Bench run ``registers_parity``
+      inject_arm`` selected no lane,               arm bit is set only for the     (``LANE`` of 3 arms nothing).
+      and ``LANE`` of 3 as an index                lane that ``LANE`` names.
+      could differ between RTL and
+      netlist.
 ====  =================================  ========  ==============================  ==================================

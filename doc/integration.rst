@@ -81,15 +81,32 @@ releases 1.1 to 1.5), with the same ports, pin edges and pin order, macros,
 clocks, constraints and grid layers, and with spare cells of release 1.4's
 kinds (Compact derivative). Its pin positions and its M9 supply pins differ,
 so it does not drop into the place of an earlier release: the router places
-it from its own LEF (section "Release 1.6 outline, pins and supply"). ``make
-compact-views`` writes its views, of the same kinds and made the same way,
-in build/compact/views/.
+it from its own LEF (section "Release 1.6 outline, pins and supply").
+
+Release 1.7 is release 1.6 with two mends in the register path, laid out
+again from its RTL on release 1.6's outline, pins, macros, supply pins and
+constraints (Register path change plan). After a core reset the core takes no
+register request until it has seen the core-reset flag set and clear again,
+and the slice raises one only after three clear reads of the flag, so a
+transfer that ends with ``apb_pslverr`` because of a core reset never takes
+effect. ``INJECT.ARM`` clears in the cycle in which the armed block is
+accepted, so a write of ``INJECT`` in that cycle stands. Releases 1.1 to 1.6
+and the speed grade have neither mend: after a short core reset a write that
+ends with ``apb_pslverr`` can still take effect, and software should read a
+register back after a core reset before it relies on it. Release 1.7 is the
+layout that is handed over, and ``make compact-views`` writes its views, of
+the same kinds and made the same way, in build/compact/views/. Its cells and
+wires differ from release 1.6's, so its GDS, netlist and timing views are its
+own, and it drops into the place of a release 1.6 copy. Release 1.6's views
+are built on a checkout of its commit.
 
 ==================  ===================  ===================================
 router clock        release              views
 ==================  ===================  ===================================
-1.0625 GHz          1.6 (compact)        build/compact/views/ (``make
-                                         compact-views``)
+1.0625 GHz          1.7 (compact,        build/compact/views/ (``make
+                    mended)              compact-views``)
+1.0625 GHz          1.6 (compact)        the same target on a checkout of
+                                         release 1.6's commit
 1.0625 GHz          1.5 (``LOCK_LOST``)  build/metal/views/ (``make
                                          metal-views``)
 1.0625 GHz          1.4 (with spares)    build/spare/views/ (``make

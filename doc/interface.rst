@@ -157,12 +157,15 @@ When armed, the next block that lane ``LANE`` accepts into its write register
 has parity bit 0 (the bit of payload byte 0) inverted and its injected flag
 set. ``ARM`` clears in the core cycle in which that block is accepted, whether
 or not the block is committed later, so a flush that empties the write
-register discards the corrupted block, as a flush of the FIFO does. A write to
-``INJECT`` that the core performs in that cycle stands. The accepted block
-takes the old value, and the written value is what ``INJECT`` holds
-afterwards, so a write that re-arms the same lane in that cycle corrupts that
-lane's next block too. A write of 0 to ``ARM`` disarms. ``LANE`` of 3 arms
-nothing.
+register discards the corrupted block, as a flush of the FIFO does. A block
+that reaches the write side in a flush cycle is dropped with the flush and is
+not accepted, so ``ARM`` stays set for the next block. A write to ``INJECT``
+that the core performs in that cycle stands for each byte that it writes. The
+accepted block takes the old value, and the written value is what ``INJECT``
+holds afterwards, so a write that re-arms the same lane in that cycle corrupts
+that lane's next block too. A write of ``LANE`` alone (strobe 0) in that cycle
+changes ``LANE`` and leaves ``ARM`` to clear. A write of 0 to ``ARM`` disarms.
+``LANE`` of 3 arms nothing.
 
 ``STATUS`` (0x010), read-only but for ``LOCK_LOST``
 
@@ -286,8 +289,10 @@ core reset ends                             effect. After a short core reset
                                             performs no request until it has
                                             seen the flag set and then clear.
                                             The first transfer that starts
-                                            after the flag clears completes
-                                            normally.
+                                            after the flag clears waits until
+                                            the flag has read clear at three
+                                            ``apb_pclk`` edges in a row, and
+                                            then completes normally.
 An APB transfer and an APB reset            A transfer that completes before
                                             the slice takes the synchronized
                                             reset, two or three ``apb_pclk``
@@ -299,8 +304,12 @@ An APB transfer and an APB reset            A transfer that completes before
                                             otherwise has none. The order is
                                             free. No other register changes.
 A transfer in the first cycle after an      Waits until the acknowledge of any
-APB reset ends                              abandoned transfer is low, then
+APB reset alone ends                        abandoned transfer is low, then
                                             completes normally.
+A transfer after an APB reset that          Ends with ``apb_pslverr`` and no
+overlaps a core reset                       effect while the slice sees the
+                                            core-reset flag set, and otherwise
+                                            as after a core reset alone.
 A realign request and a marker fault in     One flush. ``REALIGN_COUNT`` counts
 the same cycle                              one, ``MARKER_FAULT`` counts the
                                             fault.

@@ -13,7 +13,7 @@ Core reset and the register handshake
 
 The core-reset flag is a reset synchronizer on ``apb_pclk`` whose input is the
 core's synchronized reset, so the slice sees it two or three ``apb_pclk``
-edges (20 to 30 ns) after the core's reset asserts. A core reset of a few
+edges (10 to 30 ns) after the core's reset asserts. A core reset of a few
 hundred picoseconds ends about 5 ns after its raw pulse, well before that. In
 that window the slice can raise a request that the core, already out of
 reset, performs. The slice then sees the flag before the acknowledge and ends
@@ -48,11 +48,25 @@ depend on the ratio of the two clocks: the flag stays set from two or three
 released, which is longer than a ``core_clk`` period at any ratio, because the
 core reset itself lasts two or more ``core_clk`` periods.
 
+A second core reset that reaches the flag while the first one's release is
+passing the flag's plain stages (stage 3 already released, stages 1 and 2
+cleared again) makes the flag read clear for one edge, or two if stage 3
+resolves late, and then set again. The core can become ready in that gap,
+and a request raised then would be performed and ended with ``apb_pslverr``
+(two pulses of 300 ps, 30 ns apart, at 100 MHz). So the slice raises a
+request only once the flag has read clear at three ``apb_pclk`` edges in a
+row (``core_clear`` in the register slice, two flip-flops cleared while the
+flag reads set), and a transfer that starts earlier waits. This delays the
+first transfer after a core reset by two ``apb_pclk`` cycles and changes
+nothing else.
+
 The flag's crossing into ``core_clk`` is constrained as the request's, by one
 core period without hold (``constraints/reset_flag_func.sdc``, which the level
 adds to the release's functional constraints), and listed as a synchronizer
 in the level's sign-off configuration. The change adds four flip-flops to
-the control registers.
+the control registers and two to the register slice. In ``scan_mode`` the
+flag is the raw core reset, so the handshake holds only for a core reset that
+spans an edge of both clocks.
 
 INJECT clear
 ------------
@@ -60,13 +74,19 @@ INJECT clear
 ``ARM`` was cleared by a pulse registered in the FIFO, one cycle after the
 armed block was accepted into the write register. A write to ``INJECT``
 performed by the core in the accept cycle was then cleared by the late pulse.
-The pulse is now taken from ``block_accept & inject_arm`` in the accept cycle,
-where a write to ``INJECT`` already wins over the clear. This adds a path from
+The pulse is now taken in the accept cycle from the lane's ``block_accept``
+and its own arm bit, which is set only for the lane that ``LANE`` names (none
+for 3), and a write to ``INJECT`` wins over the clear in each byte that it
+writes. A block offered in a flush cycle is not accepted, so it leaves ``ARM``
+set. This adds a path from
 each lane's FIFO input registers through the accept decision to the ``ARM``
 flip-flop in the control registers, timed as any other path of ``core_clk``,
 and removes the pulse's flip-flop from each FIFO.
-No other done or clear pulse of the design acts in the cycle after the value
-that it clears.
+The RTL's other registered pulses that act in another unit (the realign
+request and lane 2's restart from a ``CTRL`` write, and the events that the
+counters and ``LOCK_LOST`` count) are requests or events whose cycles the
+specification gives. None of them clears a value in the cycle after the one
+in which it should.
 
 Verification and layout
 -----------------------

@@ -385,15 +385,18 @@ or three ``apb_pclk`` edges after the core's synchronized reset asserts,
 however short the core reset, even when the reset has already ended by then.
 It clears four ``apb_pclk`` edges after the core's synchronized reset is
 released. A transfer during which the slice sees the flag set ends with
-``apb_pslverr``.
+``apb_pslverr``. A second core reset that reaches the flag while the first
+one's release is still passing its plain stages can make the flag read clear
+for one or two edges before it is set again. The slice therefore raises a
+request only once the flag has read clear at three ``apb_pclk`` edges in a
+row, and a transfer that starts earlier waits until then.
 
 The flag is brought back onto ``core_clk`` by a two-stage synchronizer that
 keeps running through the core reset. After its reset the core takes no
 request until it has seen the flag set and then clear again, which makes it
-ready three or four ``core_clk`` edges after the flag clears, before the slice
-can raise the next request. A request that is high when the core's reset ends
-is not new, and one that falls and rises again before the core is ready is
-taken once it is. A request that the slice raises before it sees the flag is
+ready three or four ``core_clk`` edges after the flag clears. A request that is
+high when the core's reset ends is not new, and one that falls and rises again
+before the core is ready is taken once it is. A request that the slice raises before it sees the flag is
 therefore never performed after the core reset, for a reset of any length and
 any phase of the two clocks, and a transfer that ends with ``apb_pslverr``
 because of a core reset has no effect. The read-data holding register is
@@ -475,7 +478,9 @@ Test modes
 ----------
 
 ``scan_mode`` high bypasses the reset synchronizers, the core-reset flag's
-included, and forces the scan outputs to follow the chains. Outside
+included, and forces the scan outputs to follow the chains. The raw resets
+then reach the registers directly, so the register handshake holds only for a
+core reset that spans an edge of both clocks. Outside
 ``scan_mode`` every ``scan_out`` bit is low. ``scan_en`` is the shift enable
 of every scan flip-flop and the test enable of every clock gate. Every
 register is scanned except the first two stages of each reset synchronizer,

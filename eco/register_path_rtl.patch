@@ -106,3 +106,52 @@ index 3fdaf5b..df4cb5f 100644
      .cfg_enable         (cfg_enable),
      .cfg_three_lanes    (cfg_three_lanes),
      .cfg_lock_good      (cfg_lock_good),
+diff --git a/rtl/register_slice.sv b/rtl/register_slice.sv
+index 826eb36..c352f10 100644
+--- a/rtl/register_slice.sv
++++ b/rtl/register_slice.sv
+@@ -27,11 +27,13 @@ module register_slice (
+   input  logic        response_error
+ );
+ 
+-  logic acknowledge_sync;
+-  logic transfer;
+-  logic launch;
+-  logic fail;
+-  logic complete;
++  logic       acknowledge_sync;
++  logic [1:0] core_clear;
++  logic       core_ready;
++  logic       transfer;
++  logic       launch;
++  logic       fail;
++  logic       complete;
+ 
+   synchronizer u_acknowledge_sync (
+     .clk   (apb_pclk),
+@@ -40,10 +42,24 @@ module register_slice (
+     .q     (acknowledge_sync)
+   );
+ 
++  // a second core reset that arrives while the flag's release is on its way
++  // through the plain stages can make the flag read clear for one or two
++  // edges. so no request is raised until it has read clear at three edges
++  // in a row, and a transfer waits until then
++  always_ff @(posedge apb_pclk) begin
++    if (core_in_reset) begin
++      core_clear <= 2'b00;
++    end else begin
++      core_clear <= {core_clear[0], 1'b1};
++    end
++  end
++
++  assign core_ready = core_clear[1] & ~core_in_reset;
++
+   // a new request waits for the acknowledge of the last one to fall
+   assign transfer = apb_psel & ~(apb_penable & apb_pready);
+   assign fail     = transfer & core_in_reset;
+-  assign launch   = transfer & ~request & ~acknowledge_sync & ~core_in_reset;
++  assign launch   = transfer & ~request & ~acknowledge_sync & core_ready;
+   assign complete = request & acknowledge_sync & ~core_in_reset;
+ 
+   always_ff @(posedge apb_pclk) begin
