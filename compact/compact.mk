@@ -8,7 +8,7 @@ COMPACT_SYNTH_NETLIST := $(COMPACT_BUILD)/synth/lane_aggregator.v
 # release 1.5's patches after release 1.2's two, then the register path mends
 # and their bench, in this order, on a copy in the level's own build folder,
 # built and synthesized by release 1.2's rules
-COMPACT_PATCHES := $(METAL_PATCHES) $(ECO_DIR)/register_path_rtl.patch
+COMPACT_PATCHES := $(METAL_PATCHES) $(ECO_DIR)/register_path_rtl.patch $(ECO_DIR)/register_path_bench.patch
 
 # the release's functional constraints with those of the core reset handshake
 COMPACT_SDC := $(COMPACT_BUILD)/constraints/lane_aggregator_func.sdc
@@ -101,20 +101,20 @@ $(COMPACT_TRIAL)/route.spef: $(COMPACT_TRIAL)/route.odb
 # reach trial on the routed trial: the delay that a detour through a spare
 # adds, by distance; and each register's least setup slack at SS there
 COMPACT_SPARES := $(COMPACT_BUILD)/spares
-COMPACT_SPARE_VARS = FLOW_DIR=$(COMPACT_FLOW_SRC) FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST)
+COMPACT_SPARE_VARS = FLOW_DIR=$(COMPACT_FLOW_SRC) FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) FLOW_SDC=$(COMPACT_SDC)
 SPARE_SCRIPTS := $(addprefix $(SPARE_DIR)/,settings.tcl registers.tcl)
 
 $(eval $(call content_stamp,$(COMPACT_SPARES)/stamps/reach.sha,$(COMPACT_TRIAL)/route.odb $(FLOW_COMMON) \
-  $(SPARE_DIR)/reach.tcl $(SPARE_DIR)/settings.tcl))
+  $(SPARE_DIR)/reach.tcl $(SPARE_DIR)/settings.tcl $(COMPACT_SDC)))
 $(COMPACT_SPARES)/reports/reach.txt: $(COMPACT_SPARES)/stamps/reach.sha
 	@mkdir -p $(COMPACT_SPARES)/logs $(COMPACT_SPARES)/reports
-	SPARE_START_DB=$(COMPACT_TRIAL)/route.odb FLOW_BUILD=$(COMPACT_SPARES) FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) \
+	SPARE_START_DB=$(COMPACT_TRIAL)/route.odb FLOW_BUILD=$(COMPACT_SPARES) FLOW_NETLIST=$(COMPACT_SYNTH_NETLIST) FLOW_SDC=$(COMPACT_SDC) \
 	  $(PNR) $(SPARE_DIR)/reach.tcl > $(COMPACT_SPARES)/logs/reach.log 2>&1 \
 	  || { tail -n 40 $(COMPACT_SPARES)/logs/reach.log; exit 1; }
 	cat $@
 
 $(eval $(call content_stamp,$(COMPACT_SPARES)/stamps/slacks.sha,$(COMPACT_TRIAL)/route.odb $(COMPACT_TRIAL)/route.spef \
-  $(COMPACT_FLOW_SRC)/settings.tcl $(SPARE_SCRIPTS) $(SPARE_DIR)/slacks.tcl))
+  $(COMPACT_FLOW_SRC)/settings.tcl $(SPARE_SCRIPTS) $(SPARE_DIR)/slacks.tcl $(COMPACT_SDC)))
 $(COMPACT_SPARES)/trial/reports/register_slacks.txt: $(COMPACT_SPARES)/stamps/slacks.sha
 	@mkdir -p $(COMPACT_SPARES)/trial/logs
 	$(COMPACT_SPARE_VARS) SPARE_ROUTED_DB=$(COMPACT_TRIAL)/route.odb SPARE_ROUTED_SPEF=$(COMPACT_TRIAL)/route.spef \
@@ -124,7 +124,7 @@ $(COMPACT_SPARES)/trial/reports/register_slacks.txt: $(COMPACT_SPARES)/stamps/sl
 # the spare stage before the tree, on the placed block
 $(eval $(call content_stamp,$(COMPACT_SPARES)/stamps/spares.sha,$(COMPACT_FLOW_BUILD)/place.odb \
   $(COMPACT_SPARES)/reports/reach.txt $(COMPACT_SPARES)/trial/reports/register_slacks.txt \
-  $(COMPACT_FLOW_SRC)/settings.tcl $(SPARE_SCRIPTS) $(SPARE_DIR)/spares.tcl $(SPARE_DIR)/before_tree.tcl))
+  $(COMPACT_FLOW_SRC)/settings.tcl $(SPARE_SCRIPTS) $(SPARE_DIR)/spares.tcl $(SPARE_DIR)/before_tree.tcl $(COMPACT_SDC)))
 $(COMPACT_SPARES)/spares.odb: $(COMPACT_SPARES)/stamps/spares.sha
 	@mkdir -p $(COMPACT_SPARES)/logs
 	$(COMPACT_SPARE_VARS) SPARE_START_DB=$(COMPACT_FLOW_BUILD)/place.odb SPARE_REACH=$(COMPACT_SPARES)/reports/reach.txt \
@@ -170,7 +170,7 @@ $(COMPACT_LAYOUT)/scan_chains.txt: $(COMPACT_LAYOUT)/lane_aggregator.def
 
 # each register's reach again, from the final routed timing
 $(eval $(call content_stamp,$(COMPACT_SPARES)/stamps/final_reach.sha,$(COMPACT_LAYOUT)/lane_aggregator.def \
-  $(COMPACT_LAYOUT)/lane_aggregator.spef $(COMPACT_SPARES)/reports/reach.txt $(SPARE_SCRIPTS) $(SPARE_DIR)/slacks.tcl))
+  $(COMPACT_LAYOUT)/lane_aggregator.spef $(COMPACT_SPARES)/reports/reach.txt $(SPARE_SCRIPTS) $(SPARE_DIR)/slacks.tcl $(COMPACT_SDC)))
 $(COMPACT_SPARES)/final/reports/register_reach.txt: $(COMPACT_SPARES)/stamps/final_reach.sha
 	@mkdir -p $(COMPACT_SPARES)/final/logs
 	$(COMPACT_SPARE_VARS) SPARE_ROUTED_DB=$(COMPACT_FINAL)/eco.odb SPARE_ROUTED_SPEF=$(COMPACT_LAYOUT)/lane_aggregator.spef \
@@ -309,13 +309,54 @@ compact-drc-windows: $(COMPACT_LAYOUT)/lane_aggregator.def fast/drc_windows.py
 	$${PYTHON_EXE:-python3} fast/drc_windows.py --def $< --out $(COMPACT_BUILD)/drc_windows.json \
 	  $(COMPACT_DRC_RUNS) | tee $(COMPACT_BUILD)/drc_windows.txt
 
-# continuous integration: the level's design file, its synthesis and flow
-# through global placement, the floorplan and scan check and the early
-# sign-off on the placed layout
+# the register path steps of the bench must fail on a copy without the
+# register path's RTL change (release 1.6's RTL), and the core reset run on a
+# copy whose slice raises a request at the first clear read of the flag
+COMPACT_UNMENDED := $(COMPACT_BUILD)/unmended
+COMPACT_UNMENDED_PATCHES := $(filter-out $(ECO_DIR)/register_path_rtl.patch,$(COMPACT_PATCHES))
+COMPACT_SLICE_FAULT := tests/cases/slice_one_clear_read.patch
+COMPACT_RESET_ERROR := ^ERROR run core_reset .* after a write of 0x[0-9a-f]+ [0-9.]+ ns into a [0-9.]+ ns core reset
+COMPACT_INJECT_ERROR := ^ERROR run registers_parity .*register 0x00c: expected 0x0000010[0-2], got 0x0000000
+COMPACT_SLICE_ERROR := ^ERROR run core_reset .* between core resets at
+
+# run, log, pattern of the error line that the run must give
+define compact_bad_run
+	status=0; \
+	$(call simulate,$(1),lane_aggregator_tb) +test=$(2) > $(3) 2>&1 || status=$$?; \
+	if grep -q '^BENCH PASS' $(3) || [ $$status -eq 0 ]; then echo "$(2) passed on $(1)"; exit 1; fi; \
+	grep -q '^BENCH FAIL' $(3) || { tail -n 20 $(3); echo "$(2) did not end in BENCH FAIL"; exit 1; }; \
+	grep -m 1 -E '$(4)' $(3) || { grep -m 3 '^ERROR' $(3); echo "$(2) failed, but not on the expected step"; exit 1; }
+endef
+
+.PHONY: compact-sim-unmended compact-sim-bad-slice
+compact-sim-unmended: $(COMPACT_SRC)/design.json
+	$(MAKE) --no-print-directory eco-src ECO_BUILD=$(COMPACT_UNMENDED) ECO_PATCHES="$(COMPACT_UNMENDED_PATCHES)"
+	mkdir -p $(COMPACT_UNMENDED)/sim
+	$(call compact_bad_run,$(COMPACT_UNMENDED)/src/bench.f,core_reset,$(COMPACT_UNMENDED)/sim/core_reset.log,$(COMPACT_RESET_ERROR))
+	$(call compact_bad_run,$(COMPACT_UNMENDED)/src/bench.f,registers_parity,$(COMPACT_UNMENDED)/sim/registers_parity.log,$(COMPACT_INJECT_ERROR))
+	@echo "release 1.6's RTL: core_reset and registers_parity failed on their register path steps"
+
+compact-sim-bad-slice: $(COMPACT_SRC)/design.json $(COMPACT_SLICE_FAULT)
+	mkdir -p $(COMPACT_BUILD)/sim_bad_slice
+	cp $(COMPACT_SRC)/rtl/register_slice.sv $(COMPACT_BUILD)/sim_bad_slice/register_slice.sv
+	patch --quiet --forward --reject-file=- $(COMPACT_BUILD)/sim_bad_slice/register_slice.sv $(COMPACT_SLICE_FAULT)
+	sed -e 's|^$(COMPACT_SRC)/rtl/register_slice\.sv$$|$(COMPACT_BUILD)/sim_bad_slice/register_slice.sv|' \
+	  $(COMPACT_SRC)/bench.f > $(COMPACT_BUILD)/sim_bad_slice/bench.f
+	grep -qx '$(COMPACT_BUILD)/sim_bad_slice/register_slice.sv' $(COMPACT_BUILD)/sim_bad_slice/bench.f \
+	  || { echo "$(COMPACT_SRC)/bench.f does not list rtl/register_slice.sv"; exit 1; }
+	$(call compact_bad_run,$(COMPACT_BUILD)/sim_bad_slice/bench.f,core_reset,$(COMPACT_BUILD)/sim_bad_slice/core_reset.log,$(COMPACT_SLICE_ERROR))
+	@echo "$(COMPACT_SLICE_FAULT): core_reset failed on its double core reset step"
+
+# continuous integration: the level's design file and bench, its synthesis and
+# flow through global placement, the floorplan and scan check, the early
+# sign-off on the placed layout, and the bench in the simulator with the
+# register path's bad inputs
 COMPACT_CI_DIR := build/signoff/ci/compact
 
-.PHONY: compact-ci compact-ci-design compact-ci-early
-compact-ci: compact-ci-design compact-floorplan-check compact-floorplan-check-bad compact-ci-early
+.PHONY: compact-ci compact-ci-design compact-ci-early compact-ci-sim
+compact-ci: compact-ci-design compact-ci-sim compact-floorplan-check compact-floorplan-check-bad compact-ci-early
+
+compact-ci-sim: compact-sim compact-sim-unmended compact-sim-bad-slice
 
 compact-ci-design: $(COMPACT_SRC)/design.json
 	signoff run signoff/lane_aggregator_compact.toml --only lock,design --out $(COMPACT_CI_DIR)/design

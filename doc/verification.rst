@@ -315,6 +315,54 @@ control mutants (19 of 20), the survivor being the capture valid bit's reset, ar
 in section "Surviving mutants" (runs/, run 20). The bad copies and the 18 mutants of the ``LOCK_LOST`` logic were not
 run again for this release, since its RTL and bench are release 1.5's.
 
+Release 1.7 runs
+----------------
+
+Release 1.7's bench and model change is ``eco/register_path_bench.patch``,
+applied after release 1.5's, and was written from the specification and the
+interface reference by engineers who did not write the RTL change. The model
+follows the documents in three places: after a core reset the core drops a
+request that the slice raised before it saw the core-reset flag, the slice
+raises a request only once the flag has read clear at three ``apb_pclk``
+edges in a row (the edge that raises it counted), and ``INJECT.ARM`` clears
+in the cycle in which the armed block is accepted, with a write in that cycle
+winning for each byte that it writes. The new steps go at the end of two runs:
+
+========================  =====================================================  =========  =========
+run                       register path content                                  cycles,    cycles,
+                                                                                 before     after
+========================  =====================================================  =========  =========
+``core_reset``            back-to-back writes of ``MARKER_CFG``, ``LOCK_CFG``    15547      30690
+                          and ``CTRL`` behind a ``STATUS`` write, with a core
+                          reset of 0.2 to 15 ns placed 0.3 to 2 ns into the
+                          second access phase, and writes between two 300 ps
+                          core resets 26 to 37.5 ns apart, whose flag reads
+                          clear for one or two edges. Each second transfer
+                          must end as the model gives, and every register must
+                          read its reset value once the flag has cleared
+``registers_parity``      ``INJECT`` written again while armed, re-arming the    14134      23517
+                          lane or changing ``LANE`` alone, with the lane's
+                          block released from two cycles before to two cycles
+                          after the core cycle of the write, ``ARM`` and
+                          ``PARITY_ERROR`` read before and after the lane's
+                          next block
+========================  =====================================================  =========  =========
+
+The cycle counts are the simulator's (``make compact-sim``). The steps fail
+on two bad inputs, which CI runs: release 1.6's RTL, where ``core_reset``
+fails on a write that takes effect after a short core reset and
+``registers_parity`` on the lost re-arm (``make compact-sim-unmended``), and
+a copy whose slice raises a request at the first clear read of the flag
+(``tests/cases/slice_one_clear_read.patch``), where ``core_reset`` fails
+between the two resets (``make compact-sim-bad-slice``).
+
+The steps do not cover the order in which the flag and the acknowledge reach
+the slice on the same edge, a read between two core resets, a core reset
+combined with an APB reset or ``scan_mode``, a block offered in a flush cycle,
+or a slice that counts two clear reads instead of three, and they run only at
+the nominal clocks. The model's core side reads its own copy of the flag's
+stages, not a model of the core's synchronizer.
+
 Marker-to-row latency
 ---------------------
 
