@@ -81,6 +81,13 @@ run  what                        commit   stage         WNS    TNS    hold   ove
 20   1.6, --record               ce55588  sign-off      +92.6  0      +14.7  n/a       0      5,835
 20   release 1.6                 1b00992  sign-off      +92.6  0      +14.7  n/a       0      5,835
 20   1.6, DRC alone, 36 seeds    work     sign-off      n/a    n/a    n/a    n/a       0      5,835
+21   1.7, flag unconstrained     work     routed        -244   -244   +16.1  n/a       0      n/a
+21   1.7, flag constrained       work     routed        +67.5  0      +16.0  n/a       0      n/a
+21   1.7, timing groups          work     sign-off      +72.2  0      +13.0  n/a       n/a    n/a
+21   1.7, spares on level SDC    work     routed        +73.9  0      +16.0  n/a       0      n/a
+21   1.7, three clear reads      e92fb05  routed        +79.0  0      +16.0  n/a       0      5,847
+21   1.7, --record, time-out     6e0b7e8  sign-off      n/a    n/a    n/a    n/a       0      5,847
+21   1.7, --record, stopped      37a1e2d  sign-off      +87.9  0      +14.5  n/a       0      5,847
 ===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Rows of
