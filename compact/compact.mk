@@ -6,9 +6,10 @@ COMPACT_SRC := $(COMPACT_BUILD)/src
 COMPACT_SYNTH_NETLIST := $(COMPACT_BUILD)/synth/lane_aggregator.v
 
 # release 1.5's patches after release 1.2's two, then the register path mends
-# and their bench, in this order, on a copy in the level's own build folder,
-# built and synthesized by release 1.2's rules
-COMPACT_PATCHES := $(METAL_PATCHES) $(ECO_DIR)/register_path_rtl.patch $(ECO_DIR)/register_path_bench.patch
+# and their bench, and the bench's transfer process, in this order, on a copy
+# in the level's own build folder, built and synthesized by release 1.2's rules
+COMPACT_PATCHES := $(METAL_PATCHES) $(ECO_DIR)/register_path_rtl.patch $(ECO_DIR)/register_path_bench.patch \
+  $(ECO_DIR)/bench_build.patch
 
 # the release's functional constraints with those of the core reset handshake
 COMPACT_SDC := $(COMPACT_BUILD)/constraints/lane_aggregator_func.sdc
@@ -347,10 +348,10 @@ compact-sim-bad-slice: $(COMPACT_SRC)/design.json $(COMPACT_SLICE_FAULT)
 	$(call compact_bad_run,$(COMPACT_BUILD)/sim_bad_slice/bench.f,core_reset,$(COMPACT_BUILD)/sim_bad_slice/core_reset.log,$(COMPACT_SLICE_ERROR))
 	@echo "$(COMPACT_SLICE_FAULT): core_reset failed on its double core reset step"
 
-# continuous integration: the level's design file and bench, its synthesis and
-# flow through global placement, the floorplan and scan check, the early
-# sign-off on the placed layout, and the bench in the simulator with the
-# register path's bad inputs
+# continuous integration: the level's design file, bench, coverage and
+# mutants, its synthesis and flow through global placement, the floorplan and
+# scan check, the early sign-off on the placed layout, and the bench in the
+# simulator with the register path's bad inputs
 COMPACT_CI_DIR := build/signoff/ci/compact
 
 .PHONY: compact-ci compact-ci-design compact-ci-early compact-ci-sim
@@ -359,7 +360,7 @@ compact-ci: compact-ci-design compact-ci-sim compact-floorplan-check compact-flo
 compact-ci-sim: compact-sim compact-sim-unmended compact-sim-bad-slice
 
 compact-ci-design: $(COMPACT_SRC)/design.json
-	signoff run signoff/lane_aggregator_compact.toml --only lock,design --out $(COMPACT_CI_DIR)/design
+	signoff run signoff/lane_aggregator_compact.toml --only lock,design,bench,coverage,mutants --out $(COMPACT_CI_DIR)/design
 
 compact-ci-early: compact-place
 	signoff run signoff/lane_aggregator_compact.toml --early $(COMPACT_FLOW_BUILD)/place.def --out $(COMPACT_CI_DIR)/early

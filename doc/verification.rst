@@ -363,6 +363,16 @@ or a slice that counts two clear reads instead of three, and they run only at
 the nominal clocks. The model's core side reads its own copy of the flag's
 stages, not a model of the core's synchronizer.
 
+The level applies ``eco/bench_build.patch`` after the bench and model change.
+In it one process drives every APB transfer while the calling step waits, and
+another ends the run at the error limit, in place of a copy of the transfer
+and of the run's end in each caller. Verilator copies a task into each
+caller, and without the patch the bench becomes one function in a C++ file
+of about 89 MB, which does not compile within an hour. With the patch the
+build takes about a minute. The caller still draws ``apb_pprot``, so every
+random value is drawn in the same process and order, and the twelve runs print
+the same lines in the simulator with and without the patch.
+
 Marker-to-row latency
 ---------------------
 

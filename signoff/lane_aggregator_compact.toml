@@ -1,8 +1,4 @@
 include = "signoff/lane_aggregator_compact.limits.toml"
-# the Verilator builds of the patched bench and of the netlists each hold one
-# C++ file of about 80 MB, whose compile ran past the default hour on this
-# machine, so every tool gets eight times its time-out
-patience = 8
 # release 1.5's patched copy of the RTL, bench and model, with the register path mends
 design = "build/compact/src/design.json"
 
