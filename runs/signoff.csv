@@ -22,20 +22,20 @@ lane_aggregator_compact,bench_drain_gbps,408.1
 lane_aggregator_compact,bench_power_end_ns,3601
 lane_aggregator_compact,bench_power_start_ns,778
 lane_aggregator_compact,bench_row_gbps,189.9
-lane_aggregator_compact,cell_area_um2,5835.38
+lane_aggregator_compact,cell_area_um2,5846.58
 lane_aggregator_compact,core_area_um2,21586.6
 lane_aggregator_compact,die_area_um2,22231.4
 lane_aggregator_compact,die_aspect,1.29325
-lane_aggregator_compact,excepted_endpoints,1520
-lane_aggregator_compact,exceptions,26
-lane_aggregator_compact,hold_slack_ns,0.014666
+lane_aggregator_compact,excepted_endpoints,1522
+lane_aggregator_compact,exceptions,28
+lane_aggregator_compact,hold_slack_ns,0.014522
 lane_aggregator_compact,max_delays_ns,2.352
 lane_aggregator_compact,period_ns,0.941
-lane_aggregator_compact,power_mw,78.0484
-lane_aggregator_compact,setup_slack_ns,0.092614
-lane_aggregator_compact,synth_cells,27628
-lane_aggregator_compact,timed_endpoints,51787
-lane_aggregator_compact,wire_length_um,284637
+lane_aggregator_compact,power_mw,78.021
+lane_aggregator_compact,setup_slack_ns,0.087885
+lane_aggregator_compact,synth_cells,27645
+lane_aggregator_compact,timed_endpoints,51802
+lane_aggregator_compact,wire_length_um,298176
 lane_aggregator_eco,bench_cycles,9840
 lane_aggregator_eco,bench_drain_gbps,408.1
 lane_aggregator_eco,bench_power_end_ns,3601
