@@ -14,9 +14,11 @@ The design is release 1.2's RTL with release 1.2's two patches and release
 1.5's two (``LOCK_LOST`` and its bench change), applied in that order to a
 copy in the level's build folder and synthesized as release 1.5's copy is.
 ``LOCK_LOST`` is ordinary RTL here. Release 1.6 needed no RTL change of its
-own. Release 1.7 is the same level with the register path's patches applied
-after these, and its functional constraints add those of the core reset
-handshake (Register path change plan). Ports, pin edges and order, the 18
+own. Releases 1.7 and 1.8 are the same level with the register path's
+patches applied after these, and release 1.8 also with the bench's transfer
+process (Verification document, section "Release 1.7 runs"). Their functional
+constraints add those of the core reset handshake (Register path change
+plan). Ports, pin edges and order, the 18
 macros and their pairing, clocks, modes, the constraints, the eight scan
 chains and the grid's layers are the block's.
 The layout scripts are the release's, run from a copy with the level's

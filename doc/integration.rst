@@ -93,17 +93,18 @@ effect. ``INJECT.ARM`` clears in the cycle in which the armed block is
 accepted, so a write of ``INJECT`` in that cycle stands. Releases 1.1 to 1.6
 and the speed grade have neither mend: after a short core reset a write that
 ends with ``apb_pslverr`` can still take effect, and software should read a
-register back after a core reset before it relies on it. Release 1.7 is the
-layout that is handed over, and ``make compact-views`` writes its views, of
-the same kinds and made the same way, in build/compact/views/. Its cells and
-wires differ from release 1.6's, so its GDS, netlist and timing views are its
-own, and it drops into the place of a release 1.6 copy. Release 1.6's views
-are built on a checkout of its commit.
+register back after a core reset before it relies on it. Release 1.8 is
+release 1.7's layout, signed off, and is the layout that is handed over.
+``make compact-views`` writes its views, of the same kinds and made the same
+way, in build/compact/views/. Its cells and wires differ from release 1.6's,
+so its GDS, netlist and timing views are its own, and it drops into the place
+of a release 1.6 copy. Release 1.6's views are built on a checkout of its
+commit.
 
 ==================  ===================  ===================================
 router clock        release              views
 ==================  ===================  ===================================
-1.0625 GHz          1.7 (compact,        build/compact/views/ (``make
+1.0625 GHz          1.8 (compact,        build/compact/views/ (``make
                     mended)              compact-views``)
 1.0625 GHz          1.6 (compact)        the same target on a checkout of
                                          release 1.6's commit

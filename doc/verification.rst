@@ -371,7 +371,12 @@ caller, and without the patch the bench becomes one function in a C++ file
 of about 89 MB, which does not compile within an hour. With the patch the
 build takes about a minute. The caller still draws ``apb_pprot``, so every
 random value is drawn in the same process and order, and the twelve runs print
-the same lines in the simulator with and without the patch.
+the same lines in the simulator with and without the patch. In release 1.8's
+sign-off run the twelve runs passed on the RTL and on the synthesized and
+routed netlists, with lines at 99.3% and branches at 99.1%, and the mutants
+at 100% (30 of 30) and 95% of the control mutants (19 of 20), the survivor
+being the capture valid bit's lost reset (section "Surviving mutants", run
+22).
 
 Marker-to-row latency
 ---------------------

@@ -88,6 +88,9 @@ run  what                        commit   stage         WNS    TNS    hold   ove
 21   1.7, three clear reads      e92fb05  routed        +79.0  0      +16.0  n/a       0      5,847
 21   1.7, --record, time-out     6e0b7e8  sign-off      n/a    n/a    n/a    n/a       0      5,847
 21   1.7, --record, stopped      37a1e2d  sign-off      +87.9  0      +14.5  n/a       0      5,847
+22   1.8, --record               2ddebb5  sign-off      +87.9  0      +14.5  n/a       0      5,847
+22   release 1.8                 deffa28  sign-off      +87.9  0      +14.5  n/a       0      5,847
+22   1.8, DRC alone, 12 seeds    deffa28  sign-off      n/a    n/a    n/a    n/a       0      5,847
 ===  ==========================  =======  ============  =====  =====  =====  ========  =====  =============
 
 Synthesis slack is by ideal clocks and fan-out wires before repair. Rows of
